@@ -6,6 +6,8 @@ REGION_ENTRIES ?= 48
 BUILD ?= build/flow
 SDC_DIR ?= flow
 NUM_THREADS := 8
+# Detailed route runs alone, so it takes most of the machine.
+ROUTE_THREADS := 14
 
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD SDC_DIR NUM_THREADS DESIGN_JSON REGION_ENTRIES
@@ -15,7 +17,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILES := $(wildcard flow/*.sdc)
 
-.PHONY: all synth floorplan pdn scan place report_place check_floorplan early stitch cts grt route report_final gds signoff clean_flow FORCE
+.PHONY: all synth floorplan pdn scan place report_place check_floorplan early cts stitch hold grt route report_final gds signoff clean_flow FORCE
 all: report_place check_floorplan
 
 # ==== PHYSICAL FLOW ====
@@ -42,58 +44,64 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 floorplan: $(BUILD)/floorplan.odb
 
 $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb FORCE
-	$(call stamp,$< flow/pdn.tcl flow/common.tcl)
+	$(call stamp,$< flow/pdn.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl)
 $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
 	$(OPENROAD) flow/pdn.tcl -log $(BUILD)/logs/pdn.log
 pdn: $(BUILD)/pdn.odb
 
 $(BUILD)/scan.inputs: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$< flow/scan.tcl flow/common.tcl)
+	$(call stamp,$< flow/scan.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl)
 $(BUILD)/scan.odb: $(BUILD)/scan.inputs
 	$(OPENROAD) flow/scan.tcl -log $(BUILD)/logs/scan.log
 scan: $(BUILD)/scan.odb
 
 $(BUILD)/place.inputs: $(BUILD)/scan.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/common.tcl $(SDC_FILES))
+	$(call stamp,$< flow/place.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(OPENROAD) flow/place.tcl -log $(BUILD)/logs/place.log
 place: $(BUILD)/place.odb
 
 $(BUILD)/report_place.inputs: $(BUILD)/place.odb FORCE
-	$(call stamp,$< flow/report_place.tcl flow/common.tcl flow/picture.tcl flow/picture.py $(SDC_FILES))
+	$(call stamp,$< flow/report_place.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl flow/picture.tcl flow/picture.py $(SDC_FILES))
 $(BUILD)/reports/place_timing.rpt: $(BUILD)/report_place.inputs
 	$(OPENROAD) flow/report_place.tcl -log $(BUILD)/logs/report_place.log
 	$(OPENROAD) flow/picture.tcl -log $(BUILD)/logs/picture.log > /dev/null
 	$${PYTHON_EXE:-python3} flow/picture.py
 report_place: $(BUILD)/reports/place_timing.rpt
 
-$(BUILD)/stitch.inputs: $(BUILD)/place.odb FORCE
+$(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(OPENROAD) flow/cts.tcl -log $(BUILD)/logs/cts.log
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/stitch.inputs: $(BUILD)/cts.odb FORCE
 	$(call stamp,$< flow/scan_stitch.tcl)
 $(BUILD)/stitch.odb: $(BUILD)/stitch.inputs
 	$(OPENROAD) flow/scan_stitch.tcl -log $(BUILD)/logs/stitch.log
 stitch: $(BUILD)/stitch.odb
 
-$(BUILD)/cts.inputs: $(BUILD)/stitch.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/shift_hold.tcl flow/common.tcl $(SDC_FILES))
-$(BUILD)/cts.odb: $(BUILD)/cts.inputs
-	$(OPENROAD) flow/cts.tcl -log $(BUILD)/logs/cts.log
+$(BUILD)/hold.inputs: $(BUILD)/stitch.odb FORCE
+	$(call stamp,$< flow/hold.tcl flow/shift_hold.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
+$(BUILD)/hold.odb: $(BUILD)/hold.inputs
+	$(OPENROAD) flow/hold.tcl -log $(BUILD)/logs/hold.log
 	$(OPENROAD) flow/shift_hold.tcl -log $(BUILD)/logs/shift_hold.log
-cts: $(BUILD)/cts.odb
+hold: $(BUILD)/hold.odb
 
-$(BUILD)/grt.inputs: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< flow/grt.tcl flow/common.tcl $(SDC_FILES))
+$(BUILD)/grt.inputs: $(BUILD)/hold.odb FORCE
+	$(call stamp,$< flow/grt.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
 $(BUILD)/grt.odb: $(BUILD)/grt.inputs
 	$(OPENROAD) flow/grt.tcl -log $(BUILD)/logs/grt.log
 grt: $(BUILD)/grt.odb
 
 $(BUILD)/route.inputs: $(BUILD)/grt.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/common.tcl)
+	$(call stamp,$< flow/route.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl)
 $(BUILD)/final.odb: $(BUILD)/route.inputs
-	$(OPENROAD) flow/route.tcl -log $(BUILD)/logs/route.log
+	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl -log $(BUILD)/logs/route.log
 route: $(BUILD)/final.odb
 
 $(BUILD)/report_final.inputs: $(BUILD)/final.odb FORCE
-	$(call stamp,$< flow/report_final.tcl flow/common.tcl $(SDC_FILES))
+	$(call stamp,$< flow/report_final.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
 $(BUILD)/reports/final_summary.txt: $(BUILD)/report_final.inputs
 	$(OPENROAD) flow/report_final.tcl -log $(BUILD)/logs/report_final.log
 report_final: $(BUILD)/reports/final_summary.txt

@@ -309,10 +309,12 @@ Scan and own checks
 -------------------
 
 Every flop is an SDFH scan flop after the scan stage, with SE on ``scan_en``. The stitch stage
-(``flow/scan_stitch.tcl``) reads a database and writes a new one with the chains connected. It traces each
-flop's clock back through buffers and clock gates to its port, puts the ``core_clk`` flops on chains 0 to
-18 and the ``fab_clk`` flops on chain 19, and orders a placed design west to east, snaking through
-four-row bands inside each chain. Chains are balanced and hold at most 600 flops. No chain ends on a
+(``flow/scan_stitch.tcl``) runs after the clock tree. It reads a database and writes a new one with the
+chains connected. It traces each flop's clock back through buffers and clock gates to its port, puts the
+``core_clk`` flops on chains 0 to 18 and the ``fab_clk`` flops on chain 19, and cuts a placed design into
+chains west to east. Inside a chain, the flops on one leaf clock net follow one another, so a shift path
+between neighbours sees no skew from the tree, and both the groups and the flops inside each group snake
+through four-row bands. Chains are balanced and hold at most 600 flops. No chain ends on a
 synchronizer's first stage. Each chain end reaches its ``scan_out`` pin through an AND with ``scan_en``, so
 ``scan_out`` is low in the functional mode as in the RTL, and a chain end without a reset never shows an
 unknown at the pins. The stage walks every chain again before it writes, and records each chain's clock and

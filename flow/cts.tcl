@@ -1,51 +1,11 @@
 source flow/common.tcl
-read_db $build/stitch.odb
+read_db $build/place.odb
 read_corners
 set_wire_models
 read_constraints func
 check_constraints
 set block [ord::get_db_block]
 set_dont_use $dont_use
-
-# SCAN PORT BUFFERS
-# The chains reach scan_in and scan_out after placement gave the other ports their buffers, so these get theirs
-# here: a buffer after each scan input and before each scan output.
-set port_master [[ord::get_db] findMaster $port_driver]
-set core [$block getCoreArea]
-set buffered 0
-foreach term [$block getBTerms] {
-    set name [string map {\\ {}} [$term getName]]
-    if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction index]} continue
-    set net [$term getNet]
-    set inner [odb::dbNet_create $block scan_${direction}_${index}_port]
-    set buffer [odb::dbInst_create $block $port_master scan_${direction}_${index}_port_buffer]
-    if {$direction eq "in"} {
-        foreach load [$net getITerms] {
-            $load disconnect
-            $load connect $inner
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
-    } else {
-        $term disconnect
-        $term connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
-    }
-    set pin [$term getBBox]
-    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
-    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr buffered
-}
-global_connect
-puts "cts: $buffered scan port buffers added"
-
-# DESIGN REPAIR
-# The chains hang a scan input and its wire on each flop output, so slew and capacitance are repaired again.
-repair_electrical -placement
-detailed_placement
 
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well ahead of the registers that talk to
@@ -247,10 +207,12 @@ check_constraints
 estimate_parasitics -placement
 report_stage cts_tree
 
-# REPAIR
-# Hold at both corners with a margin, since the fast corner's hold is where sign-off's extracted parasitics and
-# this estimate part most. Setup is left to the repair on routed parasitics.
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -max_buffer_percent 20
+# SETUP REPAIR
+# The tree's skew and the macro clock chains move every launch and capture, so setup is repaired here on the
+# propagated clocks, for a bounded number of passes (settings).
+if {$setup_repair_passes > 0} {
+    repair_timing -setup -setup_margin 0 -max_utilization 75 -max_passes $setup_repair_passes -skip_last_gasp
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -258,4 +220,4 @@ report_stage cts
 
 global_connect
 check_supplies
-save cts_func
+save cts

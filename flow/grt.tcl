@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build/cts.odb
+read_db $build/hold.odb
 read_corners
 set_wire_models
 set ::clock_tree_built 1
@@ -39,8 +39,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-if {$setup_repair_iterations > 0} {
-    repair_timing -setup -setup_margin 0 -max_utilization 75 -max_iterations $setup_repair_iterations
+if {$setup_repair_passes > 0} {
+    repair_timing -setup -setup_margin 0 -max_utilization 75 -max_passes $setup_repair_passes -skip_last_gasp
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -max_buffer_percent 20
 global_route -start_incremental

@@ -11,6 +11,7 @@ detailed_route \
     -output_drc $build/reports/route_drc.rpt \
     -output_maze $build/logs/route_maze.log \
     -drc_report_iter_step 5 \
+    -droute_end_iter $detailed_route_iterations \
     -verbose 1
 set markers 0
 if {[file exists $build/reports/route_drc.rpt]} {

@@ -1,7 +1,7 @@
 package require json::write
 
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
-set input [expr {[info exists ::env(STITCH_IN)] ? $::env(STITCH_IN) : "$build/place.odb"}]
+set input [expr {[info exists ::env(STITCH_IN)] ? $::env(STITCH_IN) : "$build/cts.odb"}]
 set output [expr {[info exists ::env(STITCH_OUT)] ? $::env(STITCH_OUT) : "$build/stitch.odb"}]
 set chains_file [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "[file dirname $output]/scan_chains.json"}]
 if {![file exists $input]} {
@@ -94,8 +94,9 @@ if {$fabric_count > $max_length || $core_count > $core_chains * $max_length} {
 }
 
 # ORDER
-# Flops are cut into chains west to east and snake through four-row bands inside each chain. An unplaced
-# database (the scan stage's own) is ordered by name instead, so the stage can be tried before placement.
+# Flops are cut into chains west to east and snake through four-row bands inside each chain, one clock net
+# after another. An unplaced database (the scan stage's own) is ordered by name instead, so the stage can be
+# tried before placement.
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -115,6 +116,34 @@ proc snake {insts} {
     set ordered {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# Inside a chain, flops that share a clock net follow one another, so that a shift path between neighbours has
+# no skew from the tree behind it. The groups snake by their centres and each group snakes inside.
+proc leaf_order {insts} {
+    set groups {}
+    foreach inst $insts {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set x 0
+        set y 0
+        foreach inst $members {
+            lassign [centre $inst] inst_x inst_y
+            set x [expr {$x + $inst_x}]
+            set y [expr {$y + $inst_y}]
+        }
+        set count [llength $members]
+        set x [expr {$x / $count}]
+        set row [expr {$y / $count / $::band}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [snake $members]]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered {*}[lindex $item 2]
     }
     return $ordered
 }
@@ -176,7 +205,7 @@ proc cut_chains {clock order count} {
     set start 0
     foreach size $sizes end $ends {
         set members [lrange $rest $start [expr {$start + $size - 2}]]
-        if {!$::unplaced} { set members [snake $members] }
+        if {!$::unplaced} { set members [leaf_order $members] }
         lappend chains [list $clock [concat $members [list $end]]]
         incr start [expr {$size - 1}]
     }

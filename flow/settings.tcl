@@ -47,6 +47,7 @@ set max_routing_layer M7
 set min_clock_routing_layer M4
 set routing_adjustments {M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}   ;# share of tracks held back in global route
 set routing_iterations 15               ;# congestion iterations of the global route
+set detailed_route_iterations 16        ;# the route ends there with its markers written, converged or not
 
 # CLOCK TREE
 # BUFx12 meets the 120 ps clock slew at SS over a 60 um M5 segment with room to spare. Leaf clusters of up to 40
@@ -62,10 +63,12 @@ set macro_clock_stage_delay 20          ;# ps of one chain stage at SS, the step
 set macro_clock_last_stage_delay 60     ;# ps of the stage that drives a macro clock pin
 
 # TIMING REPAIR
-# Setup repair after the tree is off (0) until it is bounded: with propagated clocks at two corners one pass on
-# this block ran for over 15 minutes, and -max_iterations did not stop it.
-set hold_margin 15                      ;# ps over the 5 ps hold uncertainty, at both corners
-set setup_repair_iterations 0
+# Setup repair after the tree is off (0) until it is bounded. With propagated clocks at two corners a single
+# pass on this block ran for over 40 minutes at four threads and was stopped. The hold margin covers the gap
+# between the fast corner's estimate on placement or global-route parasitics and the extracted figure; what is
+# left goes to the ECO on the routed database.
+set setup_repair_passes 0
+set hold_margin 10                      ;# ps over the 5 ps hold uncertainty, at both corners
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build/cts_func.odb
+read_db $build/hold_func.odb
 read_corners
 set_wire_models
 set ::clock_tree_built 1
@@ -19,4 +19,4 @@ report_stage shift
 
 global_connect
 check_supplies
-save cts
+save hold

@@ -45,7 +45,7 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace plain flops and chains are stitched after placement"
+reason = "scan flops replace plain flops and chains are stitched after the clock tree"
 
 # STRUCTURE
 [[allow]]
