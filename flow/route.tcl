@@ -6,6 +6,9 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
+# The route stops after its third pass (0 to 2) and writes its markers, converged or not. At 14 threads the
+# passes take 17, 28 and about 25 minutes on this block, and a run that is stopped leaves no database at all.
+set detailed_route_iterations 2
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 detailed_route \
     -output_drc $build/reports/route_drc.rpt \

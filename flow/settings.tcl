@@ -47,7 +47,6 @@ set max_routing_layer M7
 set min_clock_routing_layer M4
 set routing_adjustments {M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}   ;# share of tracks held back in global route
 set routing_iterations 15               ;# congestion iterations of the global route
-set detailed_route_iterations 16        ;# the route ends there with its markers written, converged or not
 
 # CLOCK TREE
 # BUFx12 meets the 120 ps clock slew at SS over a 60 um M5 segment with room to spare. Leaf clusters of up to 40
