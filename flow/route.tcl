@@ -6,9 +6,10 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-# The route stops after its third pass (0 to 2) and writes its markers, converged or not. At 14 threads the
-# passes take 17, 28 and about 25 minutes on this block, and a run that is stopped leaves no database at all.
-set detailed_route_iterations 2
+# The route stops after the pass that this names (from 0) and writes its markers, converged or not. At 14
+# threads the first three passes take 17, 28 and 25 minutes on this block (79,881, 43,539 and 32,427 markers
+# after them), and a run that is stopped leaves no database at all.
+set detailed_route_iterations 0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 detailed_route \
     -output_drc $build/reports/route_drc.rpt \
@@ -26,8 +27,12 @@ puts "route: $markers DRC markers after detailed route"
 # The ASAP7 technology LEF carries no antenna rules, so this finds nothing by construction.
 check_antennas -report_file $build/reports/route_antennas.rpt
 
+save route
+
 # FILL
-# Filler cells only: decap placed after routing can break spacing to the wires.
+# Filler cells only: decap placed after routing can break spacing to the wires. A gap between SLVT cells takes
+# an SLVT filler, so both flavours are offered.
+set fill_cells [concat $fill_cells [string map {_L _SL} $fill_cells]]
 filler_placement $fill_cells
 global_connect
 check_supplies
