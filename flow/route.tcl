@@ -38,6 +38,18 @@ global_connect
 check_supplies
 check_placement -verbose
 
+# NAMES
+# A net that shares its name with an instance cannot be written to Verilog, so such a net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "route: $renamed nets renamed apart from instances"
+
 # DATABASE, DEF AND NETLIST
 # The netlist leaves out taps and fill, which have no function, for gate simulation and equivalence.
 save final

@@ -80,3 +80,40 @@ markers after the second pass, 41 minutes a pass at 8 threads). Binned by place:
 Most markers are M2 end-of-line keep-out (7,971) and shorts (2,975), then M4 and M3 keep-out and spacing.
 The crowding is in the logic below the macros, so the next placement should spread it into the empty rows
 north of the macro row and over bank1, and the grid's M5 pitch should be reviewed against the drop limit.
+
+Detailed route
+--------------
+
+Detailed route ran at 14 threads. A first run with no bound had 79,881 markers after its first pass and
+51,291 most of the way through its second, at 17 and then about 28 minutes a pass and 26 to 30 GB, and was
+stopped, since it could not end inside the session. A second run, bounded at three passes, ended them with
+79,881, 43,539 and 32,427 markers and then stopped in fill (``DPL-0050``, no SLVT filler offered) before it
+had saved anything. The database of this record comes from a third run that stops after the first pass and
+saves ``route.odb`` ahead of fill, so its marker count is the first pass's.
+
+=====================  ======================================
+pass                   markers (M2 end-of-line keep-out, M2 short)
+=====================  ======================================
+0                      79,881 (22,443, 9,531)
+1                      43,539
+2                      32,427
+=====================  ======================================
+
+The router wrote 48,506 markers to its report after that pass (its log counted 79,881 during the pass). Fill
+then placed 458,133 filler cells, and the GDS was streamed from the final DEF. Figures of the final database:
+
+==============================  ==============================================
+figure                          value
+==============================  ==============================================
+setup worst / TNS at SS         -404.3 ps / -406.2 ns (extracted, signoff-a)
+hold worst at FF                -4.4 ps on 3 endpoints (signoff-a)
+global-route overflow           0
+routing markers                 48,506 (router), 64,223 (signoff-a)
+cells (taps and fill aside)     71,956, of them 2,755 hold and 952 clock buffers
+utilization                     55.9% of the core, 359.856 x 90.720 um
+==============================  ==============================================
+
+.. image:: route-c.png
+
+The run does not meet timing and its routing is unfinished, so the GDS is only good for a first whole
+sign-off run (signoff-a), which was its purpose.

@@ -7,33 +7,35 @@ to two requests a cycle to the L2 miss queue, and its tuning registers and count
 slave on the fabric clock. The block `veery_pf` is one flat level of about 68,000 cells and 16 SRAM macros,
 implemented in ASAP7 for 850 MHz (1.176 ns at SS, 0.63 V, 100 C).
 
-![placed layout](runs/place-f.png)
+![routed layout of route-c](runs/route-c.png)
 
 The design is **not signed off**. The specification, RTL, testbench, model, constraints and the flow through
-placement are complete and pass their checks. The back end has reached detailed routing but has not
-converged, so there is no GDS and no whole sign-off run yet; every open item is in `signoff/pending`.
+placement are complete and pass their checks. The flow has run to a routed database and GDS (route-c) and one
+whole sign-off run (signoff-a) has judged it, but setup misses by 404 ps at SS and detailed routing stopped
+after its first pass, so routing, DRC and LVS fail; every open item is in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
 | core clock, placed | 1.176 ns at SS, 35 ps setup uncertainty, 5% OCV | worst setup -3.5 ps with ideal clocks (frozen RTL) | `runs/place-f.rst` |
-| core clock, after the tree | the same, propagated clocks | -141.6 ps (RTL before the last gate-enable changes) | `runs/cts-a.rst` |
-| core clock, global route | the same | -222.2 ps, TNS -165 ns | `runs/route-b.rst` |
-| hold | 5 ps uncertainty, SS and FF | +17.4 ps (SS), +5.6 ps (FF) at global route | `runs/route-b.rst` |
+| core clock, after the tree | the same, propagated clocks | -92.7 ps, TNS -86.5 ns, before any setup repair | `runs/route-c.rst` |
+| core clock, routed | the same, extracted | -404.3 ps, TNS -406 ns at SS; -66.7 ps at TT | `runs/signoff-a.rst` |
+| hold | 5 ps uncertainty, SS and FF | -4.4 ps at FF on 3 endpoints, func and shift | `runs/signoff-a.rst` |
 | training throughput | 1 event a cycle | 1.000 | bench `test=workload` |
 | request throughput | 2 a cycle | 2.000 | bench `test=workload` |
 | trigger-hit latency | at most 9 cycles | 8 | bench `test=latency` |
-| cells | about 50,000 planned (ceiling 100,000) | 67,862 placed at `REGION_ENTRIES` = 48 | `runs/place-f.rst` |
+| cells | about 50,000 planned (ceiling 100,000) | 67,862 placed, 71,956 routed at `REGION_ENTRIES` = 48 | `runs/place-f.rst`, `runs/route-c.rst` |
 | macros | 16, 7,906 um2 | 16, 7,906 um2 | `runs/place-f.rst` |
-| outline | 4:1, 52% starting utilization | core 359.9 x 90.7 um, 53.9% placed | `runs/place-f.rst` |
-| SLVT share | at most 35% | 1.3% placed | `runs/place-f.rst` |
+| outline | 4:1, 52% starting utilization | core 359.856 x 90.720 um, die 364.176 x 95.040 um; 53.9% placed, 55.9% routed | `runs/route-c.rst` |
+| SLVT share | at most 35% | 1.3% routed | `runs/signoff-a.rst` |
 | line and branch coverage | 90% each | 99.8% and 98.8% | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
-| global route overflow | 0 | 0 | `runs/route-b.rst` |
-| routing DRC | no marker | 68,528 after the first detailed-route pass, not converged | `runs/route-b.rst` |
-| max transition | 300 ps data, 120 ps clock | open: needs the routed database | |
-| static IR drop | 3% per rail | open: needs the routed database | |
+| global route overflow | 0 | 0 | `runs/route-c.rst` |
+| routing DRC | no marker | 48,506 after one detailed-route pass (64,223 in sign-off), 2,175 LVS shorts | `runs/route-c.rst`, `runs/signoff-a.rst` |
+| hold buffers | under 10% of cell area (B0) | 2,755 buffers | `runs/route-c.rst` |
+| max transition | 300 ps data, 120 ps clock | 449.9 ps data at SS (121 pins over); 224.1 ps clock (26 pins over) | `runs/signoff-a.rst` |
+| static IR drop | 3% per rail | not run: the netlist has split ports, so power did not run | `runs/signoff-a.rst` |
 
 ## What is closed and what is open
 
@@ -48,16 +50,19 @@ Closed:
   passes;
 - constraints for `func` and `shift`, the flow through placement with its failure checks, `signoff run
   --early` on the placed database and the floorplan check (all in `make ci`);
-- the crossing check, which passes on the placed database.
+- the flow from synthesis to GDS, with the scan chains stitched after the clock tree in leaf clock order;
+- in the whole sign-off run: equivalence, the RTL comparison, structure, crossings, placement, macros, grid,
+  corners, parasitics, SDC, constraints, exceptions and goals pass on the routed database;
+- the scan shift through all 20 chains and the four-state check both pass on the routed netlist.
 
 Open (`signoff/pending` has each with its figure):
 
-- setup after the clock tree and routing: the gate-enable misses of cts-a are fixed in the RTL after that
-  run, but the stride candidate, the issue queue's filter compare and the ready inputs still miss, and setup
-  repair after the tree is not yet run;
-- detailed routing did not converge (M2 crowding; `runs/route-b.rst` gives the next steps), so the GDS,
-  the whole sign-off run and the checks that need them (gate-level simulation, equivalence, power, IR drop,
-  DRC, LVS, clock slew, the scan shift on the routed netlist) are still to come;
+- setup misses by 404 ps at SS after routing, mostly in the issue queue's duplicate compare and filter,
+  which need an RTL change, and setup repair after the tree is not yet bounded (`runs/route-c.rst`);
+- detailed routing stopped after one pass, so routing, DRC, LVS and the clock and data slew fail on shorts
+  and crowding below the macro row;
+- gate-level simulation, power and IR drop did not run, since synthesis writes one port per bit;
+- the project's clock figures script crashed on the routed database;
 - the B0 hold and transition ECO has not started.
 
 The block is one flat level, so there is no hierarchy to time flat. The project's own scripts stand in where
