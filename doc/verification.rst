@@ -354,6 +354,10 @@ output, time-out).
      - Utilization (cells, taps and macros over the core) and, at the slow corner in the func mode, the
        minimum, mean and maximum clock latency to the register clock pins of each clock and their spread.
 
+On route-c's routed database (signoff-a), the four-state check, the scan shift through all 20 chains and the
+SLVT share passed; clock slew failed with 26 pins over 120 ps at SS. ``clock_figures.tcl`` first stopped
+with a segmentation fault, since it read pin arrivals before any timing update; it now runs one first.
+
 The gate-level runs use run-time copies of the kit's RVT cell models renamed to the LVT and SLVT suffixes.
 The copies give every flop and latch output 10 ps, because a zero-delay flop behind a clock gate or buffer
 would otherwise take its driver's new value in the same step. Icarus 13 rejects ``rtl/pattern_table.sv``

@@ -58,12 +58,17 @@ scan_shift_sim         pass     all 20 chains shifted through the routed netlist
 vt_share               pass     SLVT 1.3% of cells against 35%
 clock_slew             fail     SS: 26 of 11,293 clock pins over 120 ps, worst 224.1 ps; FF: 18,
                                 worst 214.0 ps; both at ``cnt_region_trained``'s clock pin
-clock_figures          fail     segmentation fault in OpenSTA's pin arrival property after the
-                                utilization figure (55.9%); no skew or insertion figure
+clock_figures          fail,    first run: segmentation fault in OpenSTA's pin arrival property,
+                       then     since the script read arrivals before any timing update; with
+                       figures  one added: core_clk latency 439.7 / 498.0 / 546.1 ps (min, mean,
+                                max), skew 106.4 ps over 8,596 registers; 19 macro clock pins
+                                466.4 to 515.7 ps; fab_clk 161.9 / 176.6 / 189.0 ps, skew 27.0
+                                ps; utilization 55.9% (SS, func, signoff-a's SS parasitics)
 =====================  =======  ================================================================
 
-The scripts read one SPEF for both corners, since the run's note says one set of RC rules serves the slow
-and the fast corner. The crash of ``clock_figures.tcl`` was not investigated in this run.
+``clock_slew.tcl`` read the run's FF SPEF at both corners and ``clock_figures.tcl`` its SS SPEF; the run's
+note says that one set of RC rules serves the slow and the fast corner, so the two files hold the same
+parasitics.
 
 Next
 ----

@@ -44,6 +44,9 @@ if {$spef ne ""} {
 set_propagated_clock [all_clocks]
 puts "clock_figures: slow corner, func mode, $parasitics"
 
+# The timing graph is built by a timing update; a pin property read before it finds no graph and crashes.
+sta::worst_slack_cmd max
+
 # LATENCY AND SKEW
 # Latency is the clock's arrival at each register clock pin, the later of rise and fall at the slow corner.
 proc spread {pins} {

@@ -34,6 +34,7 @@ after its first pass, so routing, DRC and LVS fail; every open item is in `signo
 | global route overflow | 0 | 0 | `runs/route-c.rst` |
 | routing DRC | no marker | 48,506 after one detailed-route pass (64,223 in sign-off), 2,175 LVS shorts | `runs/route-c.rst`, `runs/signoff-a.rst` |
 | hold buffers | under 10% of cell area (B0) | 2,755 buffers | `runs/route-c.rst` |
+| clock skew and insertion | own figures | core_clk 440 to 546 ps at SS, skew 106 ps; fab_clk skew 27 ps | `runs/signoff-a.rst` |
 | max transition | 300 ps data, 120 ps clock | 449.9 ps data at SS (121 pins over); 224.1 ps clock (26 pins over) | `runs/signoff-a.rst` |
 | static IR drop | 3% per rail | not run: the netlist has split ports, so power did not run | `runs/signoff-a.rst` |
 
@@ -62,7 +63,6 @@ Open (`signoff/pending` has each with its figure):
 - detailed routing stopped after one pass, so routing, DRC, LVS and the clock and data slew fail on shorts
   and crowding below the macro row;
 - gate-level simulation, power and IR drop did not run, since synthesis writes one port per bit;
-- the project's clock figures script crashed on the routed database;
 - the B0 hold and transition ECO has not started.
 
 The block is one flat level, so there is no hierarchy to time flat. The project's own scripts stand in where
