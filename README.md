@@ -83,6 +83,7 @@ project needs installed. The ASAP7 platform files are read where they lie under
 | `make model` | regenerates the directed cases in `tests/cases/` from the reference model and runs its unit tests |
 | `make function` | the bench, coverage and mutants under `signoff` |
 | `make place` | synthesis, floorplan, power grid, scan flops and placement in `build/flow/` |
+| `make cts`, `stitch`, `hold`, `grt`, `route`, `gds` | the stages after placement in that order: clock tree, scan chains in leaf clock order, hold repair in both modes, global route, detailed route with fill, GDS; `BUILD=build/NAME` picks the build folder |
 | `make signoff` | the whole flow to GDS, a whole `signoff run` and the project's own scripts |
 
 | folder | contents |
