@@ -95,7 +95,7 @@ set serial 0
 proc add_stage {chain_var branch} {
     upvar 1 $chain_var chain
     set buffer [odb::dbInst_create $::block $::chain_master macro_clock_$::serial]
-    set output [odb::dbNet_create $::block macro_clock_$::serial]
+    set output [odb::dbNet_create $::block macro_clock_net_$::serial]
     incr ::serial
     $output setSigType CLOCK
     [$buffer findITerm A] connect $branch

@@ -30,25 +30,11 @@ check_antennas -report_file $build/reports/route_antennas.rpt
 save route
 
 # FILL
-# Filler cells only: decap placed after routing can break spacing to the wires. A gap between SLVT cells takes
-# an SLVT filler, so both flavours are offered.
-set fill_cells [concat $fill_cells [string map {_L _SL} $fill_cells]]
+# Filler cells only: decap placed after routing can break spacing to the wires.
 filler_placement $fill_cells
 global_connect
 check_supplies
 check_placement -verbose
-
-# NAMES
-# A net that shares its name with an instance cannot be written to Verilog, so such a net takes a suffix.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        incr renamed
-    }
-}
-puts "route: $renamed nets renamed apart from instances"
 
 # DATABASE, DEF AND NETLIST
 # The netlist leaves out taps and fill, which have no function, for gate simulation and equivalence.

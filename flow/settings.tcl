@@ -70,4 +70,5 @@ set setup_repair_passes 0
 set hold_margin 10                      ;# ps over the 5 ps hold uncertainty, at both corners
 
 # FILL
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# A gap between SLVT cells takes an SLVT filler, so both flavours are listed.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

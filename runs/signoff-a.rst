@@ -6,10 +6,10 @@ with every check and both modes (``func``, ``shift``) at SS, TT and FF. It took 
 project's own scripts ran on the same database afterwards, reading the FF parasitics that the run extracted.
 
 Before the run, the first netlist written from route-c would not read: the macro clock chains of the tree
-stage name each buffer and its output net alike (``macro_clock_0``), which Verilog cannot hold. The route
-stage now renames such nets with a ``_net`` suffix before it writes the database and netlist (78 nets), and
-that step was run once on route-c's final database, which was then written again with its DEF, netlist and
-GDS. Nothing else changed.
+stage named each buffer and its output net alike (``macro_clock_0``), which Verilog cannot hold. The 78 chain
+nets of route-c's final database were renamed with a ``_net`` suffix by a one-off OpenROAD script, and the
+database was written again with its DEF, netlist and GDS; nothing else changed. The tree stage now names
+those nets ``macro_clock_net_N`` itself, so a rebuild needs no rename.
 
 Verdict::
 

@@ -38,6 +38,12 @@ after its first pass, so routing, DRC and LVS fail; every open item is in `signo
 | max transition | 300 ps data, 120 ps clock | 449.9 ps data at SS (121 pins over); 224.1 ps clock (26 pins over) | `runs/signoff-a.rst` |
 | static IR drop | 3% per rail | not run: the netlist has split ports, so power did not run | `runs/signoff-a.rst` |
 
+Each run record names the RTL and scripts it was built from. route-c was built by the flow at commit
+"Flow: stitch the chains after the clock tree" through global route and by the route stage of "Route: save the
+routed database before fill", with its macro clock nets renamed as `runs/signoff-a.rst` says. signoff-a ran
+the configuration and pending list of "First whole sign-off run on a routed database and GDS". The bench,
+coverage and mutant figures are from that same whole run.
+
 ## What is closed and what is open
 
 Closed:
