@@ -29,8 +29,8 @@ after its first pass, so routing, DRC and LVS fail; every open item is in `signo
 | macros | 16, 7,906 um2 | 16, 7,906 um2 | `runs/place-f.rst` |
 | outline | 4:1, 52% starting utilization | core 359.856 x 90.720 um, die 364.176 x 95.040 um; 53.9% placed, 55.9% routed | `runs/route-c.rst` |
 | SLVT share | at most 35% | 1.3% routed | `runs/signoff-a.rst` |
-| line and branch coverage | 90% each | 99.8% and 98.8% | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
+| line and branch coverage | 90% each | 99.8% and 98.8% | `runs/signoff-a.rst` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (one more proved equivalent), 20 of 20 in control | `runs/signoff-a.rst` |
 | global route overflow | 0 | 0 | `runs/route-c.rst` |
 | routing DRC | no marker | 48,506 after one detailed-route pass (64,223 in sign-off), 2,175 LVS shorts | `runs/route-c.rst`, `runs/signoff-a.rst` |
 | hold buffers | under 10% of cell area (B0) | 2,755 buffers | `runs/route-c.rst` |
