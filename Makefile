@@ -6,7 +6,7 @@ REGION_ENTRIES ?= 48
 BUILD ?= build/flow
 B0_BUILD ?= $(BUILD)_b0
 SDC_DIR ?= flow
-NUM_THREADS := 8
+NUM_THREADS := 4
 # Detailed route runs alone, so it takes most of the machine.
 ROUTE_THREADS := 14
 # Bound or leave out detailed route for trials on a database that is not clean; empty in the flow.

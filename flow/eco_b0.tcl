@@ -177,7 +177,7 @@ puts [format "eco_b0: %d of %d instances touched (%.2f%%): %d added, %d resized,
     [dict get $counts added] [dict get $counts resized] [dict get $counts moved]]
 
 # REROUTE
-set dirty [dirty_nets $pins_before [net_pins] $changed]
+set dirty [dirty_nets $pins_before [net_pins] $changed $cells_before $cells_after]
 puts "eco_b0: [llength $dirty] nets to route again, [destroy_wires $dirty] wires removed here"
 route_detailed eco_b0
 lap eco_b0 "detailed route"

@@ -12,7 +12,9 @@ set_dont_use $dont_use
 
 # REPAIR BOUNDS
 # Repairs on the routed database run on extracted parasitics, so the margins are smaller than before routing.
-set postroute_slew_margin 5             ;# percent under the slew and capacitance limits
+set postroute_slew_margin 10            ;# percent under the slew and capacitance limits
+set postroute_clock_pin_slew 55         ;# ps, register clock pins at the worst corner (60 at TT in sign-off)
+set postroute_clock_move_distance 5     ;# um, a clock leaf buffer nearer than this to its sinks' centre stays
 set postroute_setup_endpoints 5         ;# percent of the failing endpoints, worst first
 set postroute_setup_passes 3            ;# passes on each endpoint
 set postroute_hold_margin 2             ;# ps over the hold uncertainty, at both corners
@@ -26,6 +28,7 @@ est::set_parasitics_src placement
 lap postroute "reading the database and parasitics"
 report_stage postroute_before
 report_slew postroute_before
+report_clock_pin_slew postroute_before $postroute_clock_pin_slew
 lap postroute "timing before repair"
 
 set cells_before [cell_states]
@@ -33,6 +36,14 @@ set pins_before [net_pins]
 
 # The incremental global route is opened before any change, so it sees every net that the repair touches.
 global_route -start_incremental
+
+# CLOCK PIN SLEW
+# Sign-off allows 60 ps at TT on register clock pins. On route-f the ten pins over it hang on one BUFx24 that
+# stands 20 um from them, and their slew is set by that wire: 64.9 ps at TT and 66.2 ps at SS. The target is
+# therefore taken at the worst corner, with 5 ps of room, and the cure is to move the buffer to its sinks.
+set clock_moved [move_clock_leaves $postroute_clock_pin_slew $postroute_clock_move_distance]
+puts "postroute: [llength $clock_moved] clock leaf buffers moved"
+lap postroute "clock leaves"
 
 # DESIGN REPAIR
 # As in the earlier stages, buffers stay LVT and scan_en is freed so that its tree is repaired too.
@@ -56,8 +67,19 @@ repair_timing_routed -hold -hold_margin $postroute_hold_margin -max_utilization 
     -max_buffer_percent $postroute_hold_buffer_percent
 lap postroute "hold repair"
 
+# DESIGN REPAIR AFTER HOLD
+# Hold buffers load their drivers, so slew and capacitance are repaired once more.
+set_dont_use $slvt
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin -max_utilization 75
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_use $slvt
+set_dont_use $dont_use
+lap postroute "second design repair"
+
 report_stage postroute
 report_slew postroute
+report_clock_pin_slew postroute $postroute_clock_pin_slew
 lap postroute "timing after repair"
 
 # LEGALIZATION
@@ -72,7 +94,7 @@ lap postroute "legalization and incremental global route"
 # REROUTE
 set cells_after [cell_states]
 set changed [changed_cells $cells_before $cells_after]
-set dirty [dirty_nets $pins_before [net_pins] $changed]
+set dirty [dirty_nets $pins_before [net_pins] $changed $cells_before $cells_after]
 set counts {added 0 resized 0 moved 0}
 dict for {name change} $changed { dict incr counts $change }
 puts [format "postroute: %d cells added, %d resized, %d moved, %d removed; %d nets to route again, %d wires removed here" \

@@ -54,8 +54,30 @@ proc removed_cells {before after} {
     return $removed
 }
 
-# Nets that must be routed again: new nets, nets whose pins changed, and every net on a changed cell.
-proc dirty_nets {pins_before pins_after changed} {
+# Two masters share a footprint when their size and every pin's shapes are equal, as between the threshold
+# flavours of one ASAP7 cell. A cell swapped to a master of the same footprint keeps its wires.
+proc pin_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set shapes [$mterm getName] [lsort $boxes]
+    }
+    return [list [$master getWidth] [$master getHeight] [lsort -stride 2 $shapes]]
+}
+
+proc same_footprint {old new} {
+    set db [ord::get_db]
+    expr {[pin_shapes [$db findMaster $old]] eq [pin_shapes [$db findMaster $new]]}
+}
+
+# Nets that must be routed again: new nets, nets whose pins changed, and every net on a cell that was added,
+# moved or given a master of another footprint.
+proc dirty_nets {pins_before pins_after changed {cells_before {}} {cells_after {}}} {
     set block [ord::get_db_block]
     set dirty {}
     dict for {name pins} $pins_after {
@@ -64,6 +86,10 @@ proc dirty_nets {pins_before pins_after changed} {
         }
     }
     dict for {name change} $changed {
+        if {$change eq "resized" && [dict exists $cells_before $name]
+            && [same_footprint [lindex [dict get $cells_before $name] 0] [lindex [dict get $cells_after $name] 0]]} {
+            continue
+        }
         foreach term [[$block findInst $name] getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] 1 }
@@ -83,6 +109,101 @@ proc repair_timing_routed {args} {
     rename ::design_is_routed {}
     rename ::design_is_routed_db ::design_is_routed
     return -options $options $message
+}
+
+# CLOCK LEAVES
+# A clock buffer that stands away from its registers drives a long wire on the lower layers, and the slew at
+# its far pins is then set by the wire. Each clock net with a register or clock-gate clock pin over the target
+# at any corner has its driver moved to the centre of its sinks' bounding box, if it is a buffer (not a gate)
+# and stands further than the given distance from that centre. Legalization then places it. The SRAM clock
+# pins are left out: their delay chains are built to a latency, and a buffer cannot stand over a macro.
+# Returns the moved buffers.
+proc pin_slew {pin} {
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+proc register_clock_pins {} {
+    set pins {}
+    foreach pin [concat [all_registers -clock_pins] [get_pins -quiet *u_icg*/CLK]] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc report_clock_pin_slew {stage target_ps} {
+    set over 0
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [register_clock_pins] {
+        set slew [pin_slew $pin]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew > $target_ps} { incr over }
+    }
+    set line [format "register clock pins over %.0f ps: %d, worst %.1f ps at %s" $target_ps $over $worst $worst_pin]
+    set summary [open $::build/reports/${stage}_summary.txt a]
+    puts $summary $line
+    close $summary
+    puts $line
+}
+
+proc move_clock_leaves {target_ps min_distance_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    foreach pin [register_clock_pins] {
+        set slew [pin_slew $pin]
+        if {$slew <= $target_ps} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set name [get_full_name $net]
+        if {![dict exists $nets $name] || [dict get $nets $name] < $slew} { dict set nets $name $slew }
+    }
+    set moved {}
+    dict for {name slew} $nets {
+        set net [sta::sta_to_db_net [get_nets $name]]
+        set driver ""
+        set xs {}
+        set ys {}
+        set blocks {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[$term isOutputSignal]} {
+                set driver $inst
+                continue
+            }
+            lappend blocks [[$inst getMaster] isBlock]
+            set box [$inst getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $xs]
+            || [llength [lsearch -all -inline -exact $blocks 1]]} {
+            puts [format "clock leaves: %s at %.1f ps has no buffer driver to move, or drives a macro" $name $slew]
+            continue
+        }
+        set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        set box [$driver getBBox]
+        set dx [expr {$cx - ([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {$cy - ([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {hypot($dx, $dy) / $dbu}]
+        if {$distance <= $min_distance_um} {
+            puts [format "clock leaves: %s at %.1f ps, driver %s %.1f um from its sinks' centre, left" \
+                $name $slew [$driver getName] $distance]
+            continue
+        }
+        lassign [$driver getLocation] x y
+        $driver setLocation [expr {round($x + $dx)}] [expr {round($y + $dy)}]
+        $driver setPlacementStatus PLACED
+        lappend moved $driver
+        puts [format "clock leaves: %s at %.1f ps, driver %s moved %.1f um to its sinks' centre" \
+            $name $slew [$driver getName] $distance]
+    }
+    return $moved
 }
 
 # LOCKING
