@@ -21,7 +21,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILES := $(wildcard flow/*.sdc)
 
-.PHONY: all synth floorplan pdn scan place report_place check_floorplan early cts stitch hold grt route postroute report_final gds signoff clean_flow FORCE
+.PHONY: all synth floorplan pdn scan place report_place check_floorplan early cts stitch hold grt route postroute report_final gds signoff views clean_flow FORCE
 all: report_place check_floorplan
 
 # ==== PHYSICAL FLOW ====
@@ -209,6 +209,29 @@ own_checks_b0:
 	fi; \
 	if [ -n "$$failed" ]; then echo "own_checks_b0: FAIL:$$failed"; exit 1; fi; \
 	echo "own_checks_b0: PASS"
+
+# ==== HAND-OFF VIEWS ====
+# For A0 and B0: GDS, abstract LEF, a Liberty timing model at each corner (each written in a session of its
+# own and read back against the ports), the netlist, SPEF for each corner and the SDC of each mode. The kit has
+# one RC set, so the three SPEF files are the one extraction of report_final.
+.PHONY: views
+views: $(BUILD)/final.gds $(BUILD)/reports/final_summary.txt $(B0_BUILD)/final.gds $(B0_BUILD)/reports/final_summary.txt
+	@set -e; for build in $(BUILD) $(B0_BUILD); do \
+	    if [ $$build = $(B0_BUILD) ]; then sdc=$(B0_SDC); else sdc=flow; fi; \
+	    rm -rf $$build/views; mkdir -p $$build/views/sdc; \
+	    for view in lef SS TT FF; do \
+	        BUILD=$$build SDC_DIR=$$sdc VIEW=$$view $(OPENROAD) flow/views.tcl -log $$build/logs/views_$$view.log > /dev/null; \
+	    done; \
+	    for corner in SS TT FF; do \
+	        VIEW_LIB=$$build/views/veery_pf_$$corner.lib VIEW_PORTS=$$build/views/ports.txt \
+	            sta -no_init -no_splash -exit scripts/check_view_lib.tcl | grep check_view_lib; \
+	        ln -f $$build/final.spef $$build/views/veery_pf_$$corner.spef; \
+	    done; \
+	    cp $$build/final.gds $$build/views/veery_pf.gds; \
+	    cp $$build/final.v $$build/views/veery_pf.v; \
+	    cp $$sdc/veery_pf_*.sdc $$build/views/sdc/; \
+	    echo "views: $$build/views"; ls $$build/views; \
+	done
 
 check_floorplan: $(BUILD)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl -log $(BUILD)/logs/check_floorplan.log

@@ -239,10 +239,12 @@ proc destroy_wires {names} {
     return $count
 }
 
-# On a database with wires the router works incrementally, and its first passes route only the nets without
-# wires. It runs until it is clean or reaches its own last pass. ROUTE_END_ITER bounds it and
-# SKIP_DETAILED_ROUTE leaves it out, for trials on a database that is not clean only: on route-d the first
-# incremental pass at four threads passed 15 GB a tenth of the way in.
+# On a database with wires the router works incrementally. It runs until it is clean or reaches its own last
+# pass. ROUTE_END_ITER bounds it and SKIP_DETAILED_ROUTE leaves it out, for trials on a database that is not
+# clean only. On a routed database the router may stop with DRT-1231, a pin without an access point, on a net
+# that was not changed (route-f's post-route stage stopped so in its third pass on the SE pin of a training
+# register). As the kit's closing notes advise, the wires of every net on that cell are then removed and the
+# route is run again, at most five times.
 proc route_detailed {stage} {
     if {[info exists ::env(SKIP_DETAILED_ROUTE)] && $::env(SKIP_DETAILED_ROUTE) eq "1"} {
         puts "$stage: detailed route skipped (SKIP_DETAILED_ROUTE), so the changed nets have guides only"
@@ -254,12 +256,35 @@ proc route_detailed {stage} {
     if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
         set bound [list -droute_end_iter $::env(ROUTE_END_ITER)]
     }
-    detailed_route \
-        -output_drc $reports/${stage}_drc.rpt \
-        -output_maze $::build/logs/${stage}_maze.log \
-        -drc_report_iter_step 5 \
-        {*}$bound \
-        -verbose 1
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $reports/${stage}_drc.rpt \
+                -output_maze $::build/logs/${stage}_maze.log \
+                -drc_report_iter_step 5 \
+                {*}$bound \
+                -verbose 1
+        } message options]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt >= 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name term_name]} {
+            return -options $options $message
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "$stage: DRT-1231 names $inst_name, which is not in the database"
+        }
+        set removed 0
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+        puts "$stage: detailed route attempt $attempt stopped with DRT-1231 at $inst_name/$term_name; removed the wires of $removed nets on that cell and routing again"
+    }
     set markers 0
     if {[file exists $reports/${stage}_drc.rpt]} {
         set markers [regexp -all -line {^\s*violation type:} [read [open $reports/${stage}_drc.rpt]]]
