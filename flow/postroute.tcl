@@ -92,14 +92,16 @@ global_route -end_incremental -congestion_report_file $build/reports/grt_congest
 lap postroute "legalization and incremental global route"
 
 # REROUTE
+# The changed cells and nets are counted for the record; then every signal wire is removed and the router
+# works from the incremental global route's guides (see destroy_all_wires).
 set cells_after [cell_states]
 set changed [changed_cells $cells_before $cells_after]
 set dirty [dirty_nets $pins_before [net_pins] $changed $cells_before $cells_after]
 set counts {added 0 resized 0 moved 0}
 dict for {name change} $changed { dict incr counts $change }
-puts [format "postroute: %d cells added, %d resized, %d moved, %d removed; %d nets to route again, %d wires removed here" \
+puts [format "postroute: %d cells added, %d resized, %d moved, %d removed; %d nets changed; wires of %d nets removed for a route from the guides" \
     [dict get $counts added] [dict get $counts resized] [dict get $counts moved] \
-    [llength [removed_cells $cells_before $cells_after]] [llength $dirty] [destroy_wires $dirty]]
+    [llength [removed_cells $cells_before $cells_after]] [llength $dirty] [destroy_all_wires]]
 route_detailed postroute
 lap postroute "detailed route"
 save postroute

@@ -239,6 +239,21 @@ proc destroy_wires {names} {
     return $count
 }
 
+# Every signal net's wires, for a route from the guides alone. On this block the router could not route a routed
+# database incrementally: on route-f after its post-route repair (111 nets changed) its first pass found 6,027
+# markers, 1,329 of them M1 and M2 spacing that it also reports on the unchanged database, it stopped twice
+# with DRT-1231 on cells that the repair had not touched, and each new attempt began with more markers
+# (6,027, 8,040, 10,006). A route from the guides converged on the same placement (route-f, 22 passes).
+proc destroy_all_wires {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+    return $count
+}
+
 # On a database with wires the router works incrementally. It runs until it is clean or reaches its own last
 # pass. ROUTE_END_ITER bounds it and SKIP_DETAILED_ROUTE leaves it out, for trials on a database that is not
 # clean only. On a routed database the router may stop with DRT-1231, a pin without an access point, on a net
