@@ -214,24 +214,31 @@ own_checks_b0:
 # For A0 and B0: GDS, abstract LEF, a Liberty timing model at each corner (each written in a session of its
 # own and read back against the ports), the netlist, SPEF for each corner and the SDC of each mode. The kit has
 # one RC set, so the three SPEF files are the one extraction of report_final.
-.PHONY: views
-views: $(BUILD)/final.gds $(BUILD)/reports/final_summary.txt $(B0_BUILD)/final.gds $(B0_BUILD)/reports/final_summary.txt
-	@set -e; for build in $(BUILD) $(B0_BUILD); do \
-	    if [ $$build = $(B0_BUILD) ]; then sdc=$(B0_SDC); else sdc=flow; fi; \
-	    rm -rf $$build/views; mkdir -p $$build/views/sdc; \
-	    for view in lef SS TT FF; do \
-	        BUILD=$$build SDC_DIR=$$sdc VIEW=$$view $(OPENROAD) flow/views.tcl -log $$build/logs/views_$$view.log > /dev/null; \
-	    done; \
-	    for corner in SS TT FF; do \
-	        VIEW_LIB=$$build/views/veery_pf_$$corner.lib VIEW_PORTS=$$build/views/ports.txt \
-	            sta -no_init -no_splash -exit scripts/check_view_lib.tcl | grep check_view_lib; \
-	        ln -f $$build/final.spef $$build/views/veery_pf_$$corner.spef; \
-	    done; \
-	    cp $$build/final.gds $$build/views/veery_pf.gds; \
-	    cp $$build/final.v $$build/views/veery_pf.v; \
-	    cp $$sdc/veery_pf_*.sdc $$build/views/sdc/; \
-	    echo "views: $$build/views"; ls $$build/views; \
-	done
+.PHONY: views views_a0 views_b0
+views: views_a0 views_b0
+
+# $(1) build folder, $(2) SDC folder
+define build_views
+	@set -e; rm -rf $(1)/views; mkdir -p $(1)/views/sdc; \
+	for view in lef SS TT FF; do \
+	    BUILD=$(1) SDC_DIR=$(2) VIEW=$$view $(OPENROAD) flow/views.tcl -log $(1)/logs/views_$$view.log > /dev/null; \
+	done; \
+	for corner in SS TT FF; do \
+	    VIEW_LIB=$(1)/views/veery_pf_$$corner.lib VIEW_PORTS=$(1)/views/ports.txt \
+	        sta -no_init -no_splash -exit scripts/check_view_lib.tcl | grep check_view_lib; \
+	    ln -f $(1)/final.spef $(1)/views/veery_pf_$$corner.spef; \
+	done; \
+	cp $(1)/final.gds $(1)/views/veery_pf.gds; \
+	cp $(1)/final.v $(1)/views/veery_pf.v; \
+	cp $(2)/veery_pf_*.sdc $(1)/views/sdc/; \
+	echo "views: $(1)/views"; ls $(1)/views
+endef
+
+views_a0: $(BUILD)/final.gds $(BUILD)/reports/final_summary.txt
+	$(call build_views,$(BUILD),flow)
+
+views_b0: $(B0_BUILD)/final.gds $(B0_BUILD)/reports/final_summary.txt
+	$(call build_views,$(B0_BUILD),$(B0_SDC))
 
 check_floorplan: $(BUILD)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl -log $(BUILD)/logs/check_floorplan.log

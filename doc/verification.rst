@@ -403,6 +403,12 @@ output, time-out).
    * - ``scripts/hold_buffer_share.py``
      - Hold-buffer area over the standard-cell area of a routed DEF, under 10%, on A0 and on B0 (A0's and
        the ECO's buffers together, with the ECO's counted apart).
+   * - ``scripts/check_view_lib.tcl``
+     - Reads each Liberty timing model of ``make views`` back in a fresh OpenSTA and compares its pins with
+       the block's port list: every port must be a pin, and every pin a port or the bus of one.
+   * - ``scripts/pin_map.py``
+     - Pin map of the final DEF by edge, layer and span for the integration notes. Every signal pin must lie
+       on the die's edge, and the PINS section must hold its declared count.
 
 Each of the two B0 scripts was seen to fail once on a bad input. ``eco_touched.py`` failed on a copy of
 route-d's components with one cell (``_084600_``) deleted, as a removed instance. ``hold_buffer_share.py``
@@ -411,6 +417,11 @@ read the DEF through ``scripts/def_components.py``, and after it was shared both
 route-d's trial and route-f as before, and failed again on the renamed buffers (10.85%), a removed
 instance, a missing file, an unparsed component, a section without its end and a count one short of the
 declared.
+
+``check_view_lib.tcl`` failed on a port list with one port renamed (one port missing and one pin that is
+no port), on a model cut off in its middle (a Liberty syntax error) and on an empty port list.
+``pin_map.py`` failed on a DEF whose PINS section declares one pin more than it holds, and on a file without
+UNITS or DIEAREA.
 
 On route-c's routed database (signoff-a), the four-state check, the scan shift through all 20 chains and the
 SLVT share passed; clock slew failed with 26 pins over 120 ps at SS. ``clock_figures.tcl`` first stopped

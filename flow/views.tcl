@@ -14,7 +14,7 @@ if {$view eq "lef"} {
     # leaves a layer free.
     write_abstract_lef -bloat_occupied_layers $views/veery_pf.lef
     puts "views: wrote $views/veery_pf.lef"
-    return
+    exit 0
 }
 
 if {$view ni {SS TT FF}} {
