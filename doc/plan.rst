@@ -595,9 +595,10 @@ database:
   traded for hold, and a bounded setup repair follows only if the worst setup slack ended below A0's.
 - Every cell with a pin on a clock net keeps its master, and every cell of A0 keeps its place. A resized
   cell stays at its A0 origin, and a resize that does not fit there is undone. All cells of A0 are locked
-  while the new cells are legalized. Nets with a new or moved pin, or a pin on a cell resized to another
-  footprint, are routed again incrementally; a swap between threshold flavours of one cell keeps its wires,
-  since their pin shapes are equal. Then the fill goes back.
+  while the new cells are legalized. The router could not route A0's finished database incrementally
+  (postroute-f: it reads 1,329 spacing markers in its own clean route, rips up untouched nets near them and
+  stopped on pins without access points), so every signal wire is removed and B0 is routed from the guides of
+  the incremental global route, which keeps the unchanged nets' guides. Then the fill goes back.
 
 The ECO may touch at most 3% of A0's instances, and hold buffers must stay under 10% of the standard-cell
 area. For both limits we count as follows:
