@@ -102,3 +102,30 @@ Not done or not met
 - Setup is not met at SS. The miss is route-d's own (-302.5 ps before, -252.3 ps after).
 - The shift mode was checked only through the functional session's SI endpoints and the one shift session
   before the ECO, not by sign-off's shift run after it.
+
+Second trial: on route-f after its post-route repair, before its route
+----------------------------------------------------------------------
+
+The ECO script (commit "B0 ECO routes from the guides as the post-route stage does") ran on a scratch
+database that holds route-f with the post-route stage's repair but without its route
+(``SKIP_DETAILED_ROUTE=1``; postroute-f), with route-f's SPEF, one thread, and detailed route left out
+again. The changed nets' parasitics are estimates, and the 111 nets that the post-route repair changed carry
+route-f's SPEF values for their old shape, so the figures show the ECO's mechanics, not B0's::
+
+    BUILD=build/pr_test_b0 A0_BUILD=build/pr_test SDC_DIR=build/pr_test_b0/sdc SKIP_DETAILED_ROUTE=1 \
+        NUM_THREADS=1 openroad -no_init -no_splash -exit flow/eco_b0.tcl
+
+=================================  ======================  ======================
+figure, ECO's own estimate         before the ECO          after the ECO
+=================================  ======================  ======================
+setup at SS, worst / TNS           -17.4 ps / -17.4 ps     +26.6 ps / 0
+hold at SS / FF, worst             -3.1 ps / -5.5 ps       +8.3 ps / +2.1 ps
+data slew over 240 ps              539 pins, 320.0 ps      43 pins, 320.0 ps
+instances touched                  --                      796 of 73,093 (1.09%): 749 added, 47 resized
+=================================  ======================  ======================
+
+Slew repair found 647 violations at its 20% margin and inserted 701 buffers in 613 nets; hold repair found
+52 endpoints and inserted 48 buffers; 12 resizes did not fit in place and were undone. The worst slew pin,
+``_105234_/A1`` at 320.0 ps, is on the net of ``cand0_data[35]`` (an ``SDFHx4`` with a fan-out of 8), and it
+kept its slew through both slew repairs; why the resizer leaves that net is not yet known. B0 was not built
+on a routed A0 in this session: the post-route stage's route from the guides took the machine.
