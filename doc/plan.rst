@@ -411,6 +411,14 @@ What only routing and extraction will show:
 - the port-register offset, and the hold-buffer count after hold repair on global-route parasitics;
 - the gating checks of the gate copies, whose enable nets are longer than before.
 
+Routed and extracted (signoff-c, on route-f before its post-route repair) the register skew was 68.8 ps and
+the port-register offset 42.9 ps, and ten pattern-table registers were over 60 ps of clock slew at TT
+(worst 64.9 ps). All ten hang on one BUFx24 leaf buffer that stood 20.9 um from them, so their slew was
+set by the wire, and was nearly the same at SS (66.2 ps). The post-route stage therefore moves a clock leaf
+buffer to the centre of its registers when any of them is over 55 ps at the worst corner and the buffer
+stands more than 5 um away (two buffers on route-f, postroute-f). SRAM clock chains are left out, since
+they are built to a latency and their sinks lie under a macro.
+
 Floorplan
 ---------
 
