@@ -31,3 +31,11 @@ The causes are in ``runs/postroute-f.rst``: the route from the guides changed ev
 a repair judged on the old ones, and one moved clock buffer also fed the head of an SRAM clock chain, which
 made bank 1's macros miss hold at FF. The worst setup path is again the compare stage's input from the
 stride unit (``stride_data[2]`` into ``u_issue_queue.staged_duplicate[2]``), now with a 214 ps buffered wire.
+
+The project's own scripts ran on the same database through ``make own_checks BUILD=build/flow_c
+SIGNOFF_SPEF=build/signoff/postroute_f/parasitics/SS.spef``: PASS. The four-state check passes on the RTL and
+the routed netlist (3,225 samples, 0 unknown), the scan shift passes all 20 chains (8,947 flops, longest
+461), the SLVT share is 0.6% (393 of 67,852 cells), the hold-buffer share 1.23% (1,682 buffers, 122.6 of
+9,975.5 um2), and clock slew passes at every one of 12,462 clock pins (worst 99.5 ps at SS and 82.0 ps at
+FF, at ``gate_delay_20/A``). The clock figures give a core_clk latency of 400.9 / 427.8 / 491.7 ps and 90.8 ps
+of skew over 8,743 registers at SS, and the 19 SRAM clock pins 408.4 to 511.4 ps.
