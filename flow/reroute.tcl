@@ -115,8 +115,9 @@ proc repair_timing_routed {args} {
 # A clock buffer that stands away from its registers drives a long wire on the lower layers, and the slew at
 # its far pins is then set by the wire. Each clock net with a register or clock-gate clock pin over the target
 # at any corner has its driver moved to the centre of its sinks' bounding box, if it is a buffer (not a gate)
-# and stands further than the given distance from that centre. Legalization then places it. The SRAM clock
-# pins are left out: their delay chains are built to a latency, and a buffer cannot stand over a macro.
+# and stands further than the given distance from that centre. Legalization then places it. A net with any
+# other sink (a macro, a delay chain, another buffer) is left alone: SRAM delay chains are built to a latency,
+# and a buffer cannot stand over a macro.
 # Returns the moved buffers.
 proc pin_slew {pin} {
     expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
@@ -175,14 +176,18 @@ proc move_clock_leaves {target_ps min_distance_um} {
                 set driver $inst
                 continue
             }
-            lappend blocks [[$inst getMaster] isBlock]
+            # Only registers and clock gates may hang on a moved buffer: a buffer or a macro among the sinks
+            # heads another subtree or an SRAM clock chain, whose latency the move would change (postroute-f:
+            # clkbuf_leaf_30_core_clk also fed macro_clock_41, and bank 1's SRAMs then missed hold by 13.8 ps).
+            set master [[$inst getMaster] getName]
+            lappend blocks [expr {[[$inst getMaster] isBlock] || ![regexp {^(SDF|DFF|ICG)} $master]}]
             set box [$inst getBBox]
             lappend xs [$box xMin] [$box xMax]
             lappend ys [$box yMin] [$box yMax]
         }
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $xs]
             || [llength [lsearch -all -inline -exact $blocks 1]]} {
-            puts [format "clock leaves: %s at %.1f ps has no buffer driver to move, or drives a macro" $name $slew]
+            puts [format "clock leaves: %s at %.1f ps has no buffer driver to move, or drives more than registers and gates" $name $slew]
             continue
         }
         set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
