@@ -416,8 +416,9 @@ the port-register offset 42.9 ps, and ten pattern-table registers were over 60 p
 (worst 64.9 ps). All ten hang on one BUFx24 leaf buffer that stood 20.9 um from them, so their slew was
 set by the wire, and was nearly the same at SS (66.2 ps). The post-route stage therefore moves a clock leaf
 buffer to the centre of its registers when any of them is over 55 ps at the worst corner and the buffer
-stands more than 5 um away (two buffers on route-f, postroute-f). SRAM clock chains are left out, since
-they are built to a latency and their sinks lie under a macro.
+stands more than 5 um away, and only if every sink is a register or a clock gate. On postroute-f the rule
+still let a buffer move that also headed an SRAM clock chain, and that bank's SRAMs then missed hold by
+13.8 ps at FF; the rule now leaves such nets alone, which on route-f moves one buffer (not yet routed).
 
 Floorplan
 ---------

@@ -80,7 +80,8 @@ Open (`signoff/pending` has each with its figure):
 - setup (-81.8 ps, the compare stage's input from the stride unit across 100 um), hold at FF (-13.8 ps at
   one SRAM bank, whose clock chain head moved with a post-route clock buffer move) and data slew (63 pins)
   on postroute-f. The repair must be followed by a route that keeps the other nets' wires, or be judged
-  again after the route, and the clock leaf move must leave nets that feed an SRAM clock chain alone;
+  again after the route; the clock leaf move now leaves nets that feed an SRAM clock chain alone (commit
+  fa3b02d, not yet routed);
 - the B0 ECO on a routed A0, its sign-off run, B0's views and release 1.0;
 - a whole `make signoff` from a clean checkout (the stages through global route were rebuilt from a clean
   clone; detailed route and later were not).
