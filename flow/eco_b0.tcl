@@ -180,7 +180,7 @@ puts [format "eco_b0: %d of %d instances touched (%.2f%%): %d added, %d resized,
 # As in the post-route stage, the router cannot route A0's finished database incrementally (see
 # destroy_all_wires), so every signal wire is removed and B0 is routed from the incremental global route's
 # guides. Wires are not frozen; cells, pins, the clock tree and the netlist logic are.
-set dirty [dirty_nets $pins_before [net_pins] $changed $cells_before $cells_after]
+set dirty [dirty_nets $pins_before [net_pins] $changed]
 puts "eco_b0: [llength $dirty] nets changed; wires of [destroy_all_wires] nets removed for a route from the guides"
 route_detailed eco_b0
 lap eco_b0 "detailed route"

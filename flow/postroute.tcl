@@ -96,7 +96,7 @@ lap postroute "legalization and incremental global route"
 # works from the incremental global route's guides (see destroy_all_wires).
 set cells_after [cell_states]
 set changed [changed_cells $cells_before $cells_after]
-set dirty [dirty_nets $pins_before [net_pins] $changed $cells_before $cells_after]
+set dirty [dirty_nets $pins_before [net_pins] $changed]
 set counts {added 0 resized 0 moved 0}
 dict for {name change} $changed { dict incr counts $change }
 puts [format "postroute: %d cells added, %d resized, %d moved, %d removed; %d nets changed; wires of %d nets removed for a route from the guides" \

@@ -54,30 +54,9 @@ proc removed_cells {before after} {
     return $removed
 }
 
-# Two masters share a footprint when their size and every pin's shapes are equal, as between the threshold
-# flavours of one ASAP7 cell. A cell swapped to a master of the same footprint keeps its wires.
-proc pin_shapes {master} {
-    set shapes {}
-    foreach mterm [$master getMTerms] {
-        set boxes {}
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        dict set shapes [$mterm getName] [lsort $boxes]
-    }
-    return [list [$master getWidth] [$master getHeight] [lsort -stride 2 $shapes]]
-}
-
-proc same_footprint {old new} {
-    set db [ord::get_db]
-    expr {[pin_shapes [$db findMaster $old]] eq [pin_shapes [$db findMaster $new]]}
-}
-
-# Nets that must be routed again: new nets, nets whose pins changed, and every net on a cell that was added,
-# moved or given a master of another footprint.
-proc dirty_nets {pins_before pins_after changed {cells_before {}} {cells_after {}}} {
+# Nets whose wiring the changes touch: new nets, nets whose pins changed, and every net on a changed cell.
+# Since every wire is removed before the route (destroy_all_wires), this only counts them for the record.
+proc dirty_nets {pins_before pins_after changed} {
     set block [ord::get_db_block]
     set dirty {}
     dict for {name pins} $pins_after {
@@ -86,10 +65,6 @@ proc dirty_nets {pins_before pins_after changed {cells_before {}} {cells_after {
         }
     }
     dict for {name change} $changed {
-        if {$change eq "resized" && [dict exists $cells_before $name]
-            && [same_footprint [lindex [dict get $cells_before $name] 0] [lindex [dict get $cells_after $name] 0]]} {
-            continue
-        }
         foreach term [[$block findInst $name] getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] 1 }
@@ -169,7 +144,7 @@ proc move_clock_leaves {target_ps min_distance_um} {
         set driver ""
         set xs {}
         set ys {}
-        set blocks {}
+        set others 0
         foreach term [$net getITerms] {
             set inst [$term getInst]
             if {[$term isOutputSignal]} {
@@ -179,14 +154,12 @@ proc move_clock_leaves {target_ps min_distance_um} {
             # Only registers and clock gates may hang on a moved buffer: a buffer or a macro among the sinks
             # heads another subtree or an SRAM clock chain, whose latency the move would change (postroute-f:
             # clkbuf_leaf_30_core_clk also fed macro_clock_41, and bank 1's SRAMs then missed hold by 13.8 ps).
-            set master [[$inst getMaster] getName]
-            lappend blocks [expr {[[$inst getMaster] isBlock] || ![regexp {^(SDF|DFF|ICG)} $master]}]
+            if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} { incr others }
             set box [$inst getBBox]
             lappend xs [$box xMin] [$box xMax]
             lappend ys [$box yMin] [$box yMax]
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $xs]
-            || [llength [lsearch -all -inline -exact $blocks 1]]} {
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $xs] || $others} {
             puts [format "clock leaves: %s at %.1f ps has no buffer driver to move, or drives more than registers and gates" $name $slew]
             continue
         }
@@ -230,20 +203,6 @@ proc release {locked} {
 }
 
 # REROUTE
-# The incremental global route already drops the wires of the nets that it routes again. This removes the
-# wires of any other net whose pins changed.
-proc destroy_wires {names} {
-    set block [ord::get_db_block]
-    set count 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr count
-    }
-    return $count
-}
-
 # Every signal net's wires, for a route from the guides alone. On this block the router could not route a routed
 # database incrementally: on route-f after its post-route repair (111 nets changed) its first pass found 6,027
 # markers, 1,329 of them M1 and M2 spacing that it also reports on the unchanged database, it stopped twice
@@ -259,12 +218,9 @@ proc destroy_all_wires {} {
     return $count
 }
 
-# On a database with wires the router works incrementally. It runs until it is clean or reaches its own last
-# pass. ROUTE_END_ITER bounds it and SKIP_DETAILED_ROUTE leaves it out, for trials on a database that is not
-# clean only. On a routed database the router may stop with DRT-1231, a pin without an access point, on a net
-# that was not changed (route-f's post-route stage stopped so in its third pass on the SE pin of a training
-# register). As the kit's closing notes advise, the wires of every net on that cell are then removed and the
-# route is run again, at most five times.
+# The router runs until it is clean or reaches its own last pass. ROUTE_END_ITER bounds it and
+# SKIP_DETAILED_ROUTE leaves it out, for trials only. Every wire is removed before it (destroy_all_wires), so
+# it routes from the guides as route.tcl does.
 proc route_detailed {stage} {
     if {[info exists ::env(SKIP_DETAILED_ROUTE)] && $::env(SKIP_DETAILED_ROUTE) eq "1"} {
         puts "$stage: detailed route skipped (SKIP_DETAILED_ROUTE), so the changed nets have guides only"
@@ -276,35 +232,12 @@ proc route_detailed {stage} {
     if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
         set bound [list -droute_end_iter $::env(ROUTE_END_ITER)]
     }
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc $reports/${stage}_drc.rpt \
-                -output_maze $::build/logs/${stage}_maze.log \
-                -drc_report_iter_step 5 \
-                {*}$bound \
-                -verbose 1
-        } message options]
-        set log [utl::teeStringEnd]
-        if {!$failed} break
-        if {$attempt >= 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name term_name]} {
-            return -options $options $message
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "$stage: DRT-1231 names $inst_name, which is not in the database"
-        }
-        set removed 0
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr removed
-        }
-        puts "$stage: detailed route attempt $attempt stopped with DRT-1231 at $inst_name/$term_name; removed the wires of $removed nets on that cell and routing again"
-    }
+    detailed_route \
+        -output_drc $reports/${stage}_drc.rpt \
+        -output_maze $::build/logs/${stage}_maze.log \
+        -drc_report_iter_step 5 \
+        {*}$bound \
+        -verbose 1
     set markers 0
     if {[file exists $reports/${stage}_drc.rpt]} {
         set markers [regexp -all -line {^\s*violation type:} [read [open $reports/${stage}_drc.rpt]]]
