@@ -85,6 +85,8 @@ The stage made A0 worse, for two causes that the record shows:
   The worst hold paths (-13.8 ps at FF) all end at that bank's macros. The move criterion left out nets that
   reach a macro pin, but not nets that reach a macro's delay chain.
 
+Both worst paths, as report_final wrote them, are in ``runs/postroute-f-paths.txt``.
+
 signoff-d (``signoff run signoff/veery_pf.toml -D flow=flow_c``, every check, on make's ``final.odb`` and
 ``final.gds``) confirms the flow's figures: SIGNOFF FAIL with 25 checks passed. Setup -81.8 ps at SS (1 of
 19,233 endpoints), +150.4 ps at TT, +211.9 ps at FF; hold -3.7 / -2.3 / -13.8 ps at SS / TT / FF (40
