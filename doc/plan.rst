@@ -340,6 +340,12 @@ register placement in the tree stage.
   and every gate is placed at the centre of its group before the tree is built. The copies share the
   enable nets, which are buffered again before the tree.
 - Subtrees. Under each gate the builder hangs two levels of BUFx12, with at most 40 registers on a leaf.
+- Leaf buffers. The builder puts a leaf buffer on its branch point, not among its registers: in route-f's tree
+  15 leaf buffers stood 19 to 32 um from registers that span a few um, and after routing ten clock pins on one
+  of them were over 60 ps at TT. A leaf buffer that drives only registers and clock gates, and stands more
+  than 5 um from the centre of their bounding box, is placed at that centre right after the builder, before
+  the balance chains are sized (100 buffers on route-g's tree). A buffer that also heads a subtree, a chain
+  or a macro stays.
 - Top tree. A BUFx24 root at the west pin, then BUFx12 at most 60 um apart along the long axis, since a
   BUFx12 drives 60 um of M5 well inside the 120 ps clock slew limit at SS.
 - Balance. The builder balances the gates' clock pins only in whole steps of its own gate tree, which left

@@ -70,20 +70,39 @@ proc check_constraints {} {
 proc set_wire_models {} {
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
+    scale_layer_capacitance $::wire_cap_scale $::wire_cap_layers
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
         -clock $::min_clock_routing_layer-$::max_routing_layer
+}
+
+# The kit's per-layer capacitance, which the global-route estimate uses, is multiplied by the given factor on the
+# given layers. The clock's placement estimate (set_wire_rc -clock above) and the signal placement estimate keep
+# the kit's figures.
+proc scale_layer_capacitance {factor layers} {
+    set text [read [set file [open $::platform_dir/setRC.tcl]]]
+    close $file
+    set found {}
+    foreach {- layer resistance capacitance} [regexp -all -inline -line \
+        {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)\s*$} $text] {
+        if {$layer ni $layers} continue
+        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        lappend found $layer
+    }
+    if {[llength $found] != [llength $layers]} {
+        error "setRC.tcl: found the capacitance of [join $found {, }] of [join $layers {, }]"
+    }
 }
 
 # DESIGN REPAIR
 # Buffers for slew, capacitance and fanout stay LVT; SLVT is offered to timing repair alone. The margins keep
 # the scan_en tree under the 300 ps limit once timing repair has moved its loads. scan_en is freed meanwhile, so
 # its tree is repaired although the func timing holds it at 0.
-proc repair_electrical {parasitics} {
+proc repair_electrical {parasitics {margin 10}} {
     set slvt [get_lib_cells *_ASAP7_75t_SL]
     set_dont_use $slvt
     unset_case_analysis [get_ports scan_en]
     estimate_parasitics $parasitics
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin $margin -cap_margin $margin
     set_case_analysis 0 [get_ports scan_en]
     unset_dont_use $slvt
     set_dont_use $::dont_use

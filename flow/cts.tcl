@@ -170,6 +170,49 @@ clock_tree_synthesis \
 unset_dont_use $slvt
 set_dont_use $dont_use
 
+# LEAF BUFFERS AT THEIR REGISTERS
+# The builder places a leaf buffer on its branch point, not among its sinks. On route-f's tree 15 leaf buffers
+# stood 19 to 32 um from the centre of registers that span a few um (a column beside a macro), and after routing
+# ten register clock pins on one of them were over sign-off's 60 ps at TT. A leaf buffer that drives registers
+# and clock gates only, and stands further than the given distance from the centre of their bounding box, is
+# placed at that centre here, before the chains are balanced and the cells legalized. A buffer that also drives
+# a buffer, a delay chain or a macro is left: it heads a subtree whose latency the chains are built to.
+proc centre_leaf_buffers {min_distance_um} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set moved 0
+    foreach net [$::block getNets] {
+        set driver ""
+        set xs {}
+        set ys {}
+        set others 0
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[$term isOutputSignal]} {
+                set driver $inst
+                continue
+            }
+            if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} { incr others }
+            set box [$term getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {$driver eq "" || $others || ![llength $xs]} continue
+        if {![string match BUF* [[$driver getMaster] getName]] || ![string match clkbuf_* [$driver getName]]} continue
+        set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        set box [$driver getBBox]
+        set distance [expr {hypot($cx - ([$box xMin] + [$box xMax]) / 2, $cy - ([$box yMin] + [$box yMax]) / 2) / $dbu}]
+        if {$distance <= $min_distance_um} continue
+        place_at $driver $cx $cy
+        incr moved
+        puts [format "cts: leaf buffer %s placed at its %d sinks' centre, %.1f um from where it stood" \
+            [$driver getName] [llength $xs] $distance]
+    }
+    return $moved
+}
+puts "cts: [centre_leaf_buffers $clock_leaf_move_distance] leaf buffers placed at their sinks"
+detailed_placement
+
 # FAR REGISTERS
 # The few registers without a gate have a thin tree of their own, and the builder leaves some of them far from
 # their leaf buffer, or behind a buffer on a long wire, beyond what the leaf slew allows. Those leave their leaf

@@ -2,6 +2,8 @@ source flow/common.tcl
 read_db $build/stitch.odb
 read_corners
 set_wire_models
+# The SDC picks its port budgets' reference register on the parasitics loaded when it is read (see grt.tcl).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func
 check_constraints

@@ -4,9 +4,6 @@ set lap_start [clock seconds]
 read_db $build/route.odb
 read_corners
 set_wire_models
-set ::clock_tree_built 1
-read_constraints func
-check_constraints
 set block [ord::get_db_block]
 set_dont_use $dont_use
 
@@ -14,6 +11,7 @@ set_dont_use $dont_use
 # Repairs on the routed database run on extracted parasitics, so the margins are smaller than before routing.
 set postroute_slew_margin 10            ;# percent under the slew and capacitance limits
 set postroute_clock_pin_slew 55         ;# ps, register clock pins at the worst corner (60 at TT in sign-off)
+set postroute_clock_pin_limit 60        ;# ps, sign-off's clock pin limit at TT, read here at the worst corner
 set postroute_clock_move_distance 5     ;# um, a clock leaf buffer nearer than this to its sinks' centre stays
 set postroute_setup_endpoints 5         ;# percent of the failing endpoints, worst first
 set postroute_setup_passes 3            ;# passes on each endpoint
@@ -25,16 +23,45 @@ set postroute_hold_buffer_percent 5     ;# cap on hold buffers added, as a share
 read_spef -corner slow $build/route.spef
 read_spef -corner fast $build/route.spef
 est::set_parasitics_src placement
+
+# CONSTRAINTS
+# Read once the extracted parasitics stand, since the SDC picks its port budgets' reference register on them.
+set ::clock_tree_built 1
+read_constraints func
+check_constraints
 lap postroute "reading the database and parasitics"
 report_stage postroute_before
 report_slew postroute_before
 report_clock_pin_slew postroute_before $postroute_clock_pin_slew
 lap postroute "timing before repair"
 
+# NOTHING TO REPAIR
+# A routed database that already meets every limit that the repairs below serve keeps its wires: no cell changes,
+# so no route follows, and the stage goes on to fill. The limits are the constraints' own, without the margins.
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set slew_count [sta::max_slew_violation_count]
+set cap_count [sta::max_capacitance_violation_count]
+set clock_count [clock_pins_over $postroute_clock_pin_limit]
+set clean [expr {$setup_slack >= 0 && $hold_slack >= 0 && !$slew_count && !$cap_count && !$clock_count}]
+puts [format "postroute: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d register clock pins over %d ps: %s" \
+    [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_count $cap_count $clock_count \
+    $postroute_clock_pin_limit [expr {$clean ? "nothing to repair" : "repair and route"}]]
+if {$clean} {
+    save postroute
+    write_final_views
+    lap postroute "fill and writing"
+    exit
+}
+
 set cells_before [cell_states]
 set pins_before [net_pins]
 
 # The incremental global route is opened before any change, so it sees every net that the repair touches.
+# It holds back the same share of each layer's tracks as the stage that made the guides (grt.tcl).
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 
 # CLOCK PIN SLEW

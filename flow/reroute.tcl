@@ -126,6 +126,14 @@ proc report_clock_pin_slew {stage target_ps} {
     puts $line
 }
 
+proc clock_pins_over {target_ps} {
+    set over 0
+    foreach pin [register_clock_pins] {
+        if {[pin_slew $pin] > $target_ps} { incr over }
+    }
+    return $over
+}
+
 proc move_clock_leaves {target_ps min_distance_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

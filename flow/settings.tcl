@@ -52,8 +52,23 @@ set pin_layer_vertical M5               ;# north and south pins
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
-set routing_adjustments {M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}   ;# share of tracks held back in global route
+# Share of tracks held back in global route. At 0.20 on M2 and 0.10 above, route-f's densest band stood at 0.71
+# of M2's tracks while M5 and M7 carried 12% and 1% of theirs, and the detailed router's first pass found 59,177
+# markers, 19,281 of them M2 end-of-line keep-out and 6,409 M2 shorts; it took 22 passes and 2 h 20 min. Holding
+# back more of M2 and M3 moves wires up: on route-f's netlist 0.35 / 0.25 / 0.15 left no overflow and a densest
+# band of 0.64 on M2, and 0.45 / 0.30 / 0.20 overflowed (3).
+set routing_adjustments {M2 0.35 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set routing_iterations 15               ;# congestion iterations of the global route
+# Wire capacitance on the routing layers, as the global-route estimate sees it. Over route-f's signal nets the
+# extracted wire capacitance was 1.13 times the global-route estimate in sum, and 1.14 to 1.22 times on nets
+# over 5 fF, where the wire sets the delay; resistance agreed within 3%. The stride candidate path into the issue
+# queue's duplicate compare read +83.7 ps on the estimate and -36.9 ps extracted, with 25 to 35% more load on
+# each of its nets, and setup repair before routing had judged it met.
+# Clock nets, routed from M4 up with double spacing, extracted at 0.91 of their estimate, and scaling every layer
+# doubled the tree's spread on the estimate (60.6 to 114 ps at SS). The factor therefore goes on M2 and M3, which
+# only signal nets use.
+set wire_cap_scale 1.15
+set wire_cap_layers {M2 M3}
 
 # CLOCK TREE
 # BUFx12 meets the 120 ps clock slew at SS over a 60 um M5 segment with room to spare. Leaf clusters of up to 40
@@ -68,6 +83,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_buffer_distance 60            ;# um between buffers on long tree wires
 set clock_cluster_size 40               ;# registers on a leaf buffer
 set clock_cluster_diameter 60           ;# um across a leaf cluster
+set clock_leaf_move_distance 5          ;# um, a leaf buffer further than this from its registers' centre is moved there
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_stage_delay 20          ;# ps of one delay stage at SS, the step of the gate and macro chains
 set clock_balance_share 0.9             ;# share of the core registers whose arrival the early gates are delayed to
@@ -82,6 +98,11 @@ set macro_clock_last_stage_delay 60     ;# ps of the stage that drives a macro c
 set setup_repair_endpoints 5            ;# percent of the failing endpoints, worst first
 set setup_repair_passes 3               ;# passes on each endpoint
 set hold_margin 10                      ;# ps over the 5 ps hold uncertainty, at both corners
+# After global route the estimate is calibrated (wire_cap_scale), and what remains of the gap to the extraction
+# varies from net to net: route-f's worst paths lost up to 54 ps and its longest nets rose to 369 ps of slew at SS.
+# Repair at global route therefore keeps margins on both.
+set grt_setup_margin 20                 ;# ps, setup repair at global route
+set grt_slew_margin 20                  ;# percent under the slew and capacitance limits, design repair at global route
 
 # FILL
 # A gap between SLVT cells takes an SLVT filler, so both flavours are listed.

@@ -27,6 +27,10 @@ foreach lib [concat [kit_libs $view L] [kit_libs $view SL] $macro_libs] {
 }
 set ::clock_tree_built 1
 
+# The kit has one RC set, so the SPEF that report_final extracted serves every corner. It is read before the SDC,
+# which picks its port budgets' reference register on the parasitics loaded then.
+read_spef -corner $corner $build/final.spef
+
 # The model is written without the ports' driving cells: write_timing_model counts a port's driving cell
 # into every arc from it, so the top would read the clock port's buffer twice. The SDC's other commands stand.
 rename set_driving_cell sdc_set_driving_cell
@@ -35,8 +39,6 @@ read_constraints func
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-# The kit has one RC set, so the SPEF that report_final extracted serves every corner.
-read_spef -corner $corner $build/final.spef
 
 # The top's tree supplies the source latency, so the model starts at the clock ports.
 set_clock_latency -source 0 [all_clocks]
