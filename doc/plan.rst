@@ -420,11 +420,13 @@ What only routing and extraction will show:
 Routed and extracted (signoff-c, on route-f before its post-route repair) the register skew was 68.8 ps and
 the port-register offset 42.9 ps, and ten pattern-table registers were over 60 ps of clock slew at TT
 (worst 64.9 ps). All ten hang on one BUFx24 leaf buffer that stood 20.9 um from them, so their slew was
-set by the wire, and was nearly the same at SS (66.2 ps). The post-route stage therefore moves a clock leaf
-buffer to the centre of its registers when any of them is over 55 ps at the worst corner and the buffer
-stands more than 5 um away, and only if every sink is a register or a clock gate. On postroute-f the rule
-still let a buffer move that also headed an SRAM clock chain, and that bank's SRAMs then missed hold by
-13.8 ps at FF; the rule now leaves such nets alone, which on route-f moves one buffer (not yet routed).
+set by the wire, and was nearly the same at SS (66.2 ps). The post-route stage was first given the cure: it moves
+a clock leaf buffer to the centre of its registers when any of them is over 55 ps at the worst corner and the
+buffer stands more than 5 um away, and only if every sink is a register or a clock gate. On postroute-f the
+rule still let a buffer move that also headed an SRAM clock chain, and that bank's SRAMs then missed hold by
+13.8 ps at FF, so such nets are now left alone. Since any change after routing costs a new route (see B0
+ECO), the move now happens in the tree stage (Leaf buffers, above), and the post-route rule only stands in
+for a leaf that routing still leaves over the limit.
 
 Floorplan
 ---------
@@ -606,7 +608,11 @@ database:
 
 - B0's constraints are copies of A0's SDC files with the two new values, patched in B0's build folder.
 - The ECO reads A0's final database and its extracted parasitics and removes the fill. It repairs data slew to
-  240 ps, then hold at FF and SS. Hold repair never takes a path below its setup margin, so setup is not
+  240 ps, then hold at FF and SS. The resizer finds a slew violation on the extracted wire but places its
+  buffers on a Steiner tree, and on nets that A0's route detours the tree already meets the limit, so it adds
+  nothing (on postroute-f, five nets with 1.6 to 2.5 times the tree's wire capacitance stayed at up to
+  377.7 ps). Each net still over 240 ps is therefore repaired once more on a wire model scaled by its own
+  ratio of extracted to estimated capacitance. Hold repair never takes a path below its setup margin, so setup is not
   traded for hold, and a bounded setup repair follows only if the worst setup slack ended below A0's.
 - Every cell with a pin on a clock net keeps its master, and every cell of A0 keeps its place. A resized
   cell stays at its A0 origin, and a resize that does not fit there is undone. All cells of A0 are locked
