@@ -49,7 +49,7 @@ east-west. The block routes on M1 to M7; M8 and M9 are free over it. The supply 
 the M7 straps, which run north-south over the whole core height at 10.8 um pitch; the top connects to them
 from M8.
 
-The signal pins, from the A0 database of postroute-f, the database that make builds (``scripts/pin_map.py``, which reads the final DEF; B0's pins
+The signal pins, from the A0 database of postroute-g, the database that make builds, are the same as postroute-f's (``scripts/pin_map.py``, which reads the final DEF; B0's pins
 are A0's). Spans are measured along the edge from the die's south-west corner:
 
 =====  =================  ======  ====  =====  ========================
@@ -109,17 +109,17 @@ Both clocks enter on the west edge. Insertion delay and skew at the registers, e
 ==========  ======  =======================================  ================  ====================
 clock       corner  register latency min / mean / max        spread            run
 ==========  ======  =======================================  ================  ====================
-core_clk    SS      374.2 / 399.2 / 459.8 ps (8,743 pins)    85.6 ps           postroute-f
-core_clk    FF      239.4 / 253.3 / 300.5 ps                 61.1 ps           postroute-f
-fab_clk     SS      144.1 / 152.2 / 157.4 ps (204 pins)      13.3 ps           postroute-f
-fab_clk     FF      87.6 / 91.3 / 94.8 ps                    7.2 ps            postroute-f
+core_clk    SS      385.7 / 419.4 / 473.2 ps (8,743 pins)    87.5 ps           postroute-g
+core_clk    FF      245.9 / 269.5 / 312.4 ps                 66.6 ps           postroute-g
+fab_clk     SS      143.6 / 152.1 / 157.4 ps (204 pins)      13.8 ps           postroute-g
+fab_clk     FF      87.3 / 91.6 / 95.1 ps                    7.7 ps            postroute-g
 ==========  ======  =======================================  ================  ====================
 
-The mean arrivals that the port budgets count from are 399.2 ps (SS), 306.8 ps (TT) and 253.3 ps (FF) for
-``core_clk``, and 152.2, 113.2 and 91.3 ps for ``fab_clk`` (signoff-d). The port registers lie within 24.4 ps
-of the mean at SS (limit 58.8 ps), and clock slew at register pins is at most 53.2 ps at TT (signoff-d). The
-figures are from A0's make-built database, which is not signed off: its SRAM clock chain of PHT bank 1, way
-0 arrives late after a post-route move (implementation plan, Clock tree; run record postroute-f).
+The mean arrivals that the port budgets count from are 419.4 ps (SS), 324.5 ps (TT) and 269.5 ps (FF) for
+``core_clk``, and 152.1, 113.4 and 91.6 ps for ``fab_clk`` (signoff-e). The port registers lie within 26.8 ps
+of the mean at SS (limit 58.8 ps), and clock slew at register pins is at most 39.5 ps at TT (signoff-e). The
+figures are from A0's make-built database, which is not signed off: it misses setup by 42.0 ps on two
+endpoints and hold at FF by 0.5 ps on one (run record route-g).
 
 In shift mode both clock ports run at 100 MHz.
 
@@ -197,11 +197,11 @@ IR drop:
 ======================================  ==========================  ==========
 figure                                  value                       run
 ======================================  ==========================  ==========
-total power at TT (workload activity)   85.0 mW                     signoff-d
-of which the SRAM macros                70.4 mW                     signoff-d
-internal / switching / leakage          51.8 / 6.3 / 2.2 mW         signoff-d
-clock network                           5.3 mW                      signoff-d
-static IR drop, VDD / VSS               2.17% (15.2 mV) / 1.95%     signoff-d
+total power at TT (workload activity)   85.2 mW                     signoff-e
+of which the SRAM macros                70.4 mW                     signoff-e
+internal / switching / leakage          51.9 / 6.3 / 2.2 mW         signoff-e
+clock network                           5.3 mW                      signoff-e
+static IR drop, VDD / VSS               2.17% (15.2 mV) / 1.96%     signoff-e
 limit                                   3% of the supply per rail   specification
 ======================================  ==========================  ==========
 
@@ -240,11 +240,10 @@ max transition, data nets                  300 ps             240 ps
 max transition, clock nets                 120 ps             120 ps
 setup at SS with 5% OCV                    must stay met      must stay met
 instances touched by the ECO               --                 at most 3% of A0's
-hold buffers, A0's and the ECO's           1.23% (route-f)    under 10% of cell area
+hold buffers, A0's and the ECO's           1.39% (signoff-e)  under 10% of cell area
 =========================================  =================  =================
 
 B0 has not yet been built on A0's final database, so ``make views_b0`` has not run, and there is
 no B0 view yet. When built, the B0 views replace A0's one for one: the top needs no change of pins, clocks or
 scan, and the B0 models' hold figures are at the B0 uncertainty. ``make views_a0`` has built A0's views from
-postroute-f; every model read back with one pin for each of the 397 ports, and the clock-to-output of
-``ahb_hreadyout`` is 400 / 287 / 223 ps at SS / TT / FF in the three models.
+postroute-g; every model read back with one pin for each of the 397 ports.

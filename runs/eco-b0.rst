@@ -129,3 +129,30 @@ Slew repair found 647 violations at its 20% margin and inserted 701 buffers in 6
 ``_105234_/A1`` at 320.0 ps, is on the net of ``cand0_data[35]`` (an ``SDFHx4`` with a fan-out of 8), and it
 kept its slew through both slew repairs; why the resizer leaves that net is not yet known. B0 was not built
 on a routed A0 in this session: the post-route stage's route from the guides took the machine.
+
+Third trial: on postroute-f, with the repair of detoured nets
+-------------------------------------------------------------
+
+The ECO script of commit 7ec4ffc ran on make's final database of postroute-f and its extracted SPEF, at four
+threads, with detailed route left out (``SKIP_DETAILED_ROUTE=1``), into ``build/b0_helper``. The trial before
+it, with the script of 226867c plus the constraint read after the SPEF, ended with 43 pins over 240 ps on
+five nets (worst 377.7 ps at ``_115028_/A2``). On each of them the resizer saw the violation on the SPEF but
+judged its buffering on a Steiner tree that carried 1.6 to 2.5 times less wire capacitance than the route,
+so it inserted nothing (``rsz::repair_net_cmd`` debug output: tree load slew 55.0 ps against 377.7 ps
+extracted at ``load_slew15922/Y``). The script now repairs each net left over the limit once more on a wire
+model scaled by its own extracted-to-estimated ratio (``repair_detoured_nets``).
+
+=================================  ======================  ======================  ======================
+figure, ECO's own estimate         before the ECO          after, 226867c          after, 7ec4ffc
+=================================  ======================  ======================  ======================
+setup at SS, worst                 -81.8 ps                +8.8 ps                 +8.8 ps
+hold at SS / FF, worst             -8.7 / -18.8 ps         +10.1 / +2.1 ps         +10.1 / +2.1 ps
+data slew over 240 ps              545 pins, 411.0 ps      43 pins, 377.7 ps       0 pins, worst 237.3 ps
+instances touched                  --                      881 (1.21%)             887 of 73,093 (1.21%)
+hold buffers (A0 and ECO)          1,682                   1,827                   1,827
+=================================  ======================  ======================  ======================
+
+The five nets took six buffers at 1.94 to 2.49 times the kit's wire RC. The repair uses two resizer commands
+that OpenROAD does not document (``rsz::repair_net_cmd``, ``est::estimate_parasitic_net``). Nineteen nets
+between the 192 ps target and 240 ps keep the same cause and are left. No route was run, so whether the new
+buffers hold after the route from the guides is not known.

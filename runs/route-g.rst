@@ -116,4 +116,18 @@ Post-route stage
 
 On its estimate the post-route repair took setup to +10.7 ps and hold at FF to +2.0 ps, and left 5 slew pins
 (worst 321.5 ps) and the 2 clock pins, with 70 cells added and 67 resized. It then removed every signal wire
-and routes again from the guides (postroute-g).
+and routed again from the guides (postroute-g): 45,968 markers in the first pass, then 14,746, 13,895,
+1,135, 157, 58, 28, 16, 16 and 0, in 1 h 23 min at 14 threads. ``report_final`` on the extracted result:
+
+==================================  ===================  ===================  ===================
+figure (extracted)                  postroute-f          route-g              postroute-g
+==================================  ===================  ===================  ===================
+setup at SS                         -81.8 ps             -115.0 ps            -42.0 ps, TNS -43.6 ps
+hold at SS / FF                     -3.7 / -13.8 ps      +2.9 / -6.9 ps       +6.2 / -0.5 ps
+data slew over 300 ps               63 pins, 411.0 ps    45 pins, 326.7 ps    4 pins, 319.8 ps
+cells, hold buffers                 67,852, 1,682        68,215, 1,889        68,285, 1,913
+==================================  ===================  ===================  ===================
+
+The worst setup and hold paths are in ``runs/postroute-g-paths.txt``. The route from the guides cost the repair 52.7 ps on the stride compare path (+10.7 ps estimated, -42.0 ps
+extracted), half of what it cost on postroute-f (+17.1 to -81.8 ps). The whole sign-off run on this database
+is signoff-e.

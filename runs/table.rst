@@ -26,6 +26,8 @@ cts-b        clock tree       -73.2     -5,338      n/a       n/a       n/a     
 route-e      global route     +7.0      0           +10.0     0         60,287  32,519 um2, 55.1%
 route-f      detailed route   -53.8     -77         +1.1      0         0       32,519 um2, 55.4%
 postroute-f  detailed route   -81.8     -82         -13.8     0         0       32,519 um2, 55.5%
+route-g      detailed route   -115.0    -149        -6.9      0         0       32,519 um2, 55.6%
+postroute-g  detailed route   -42.0     -44         -0.5      0         0       32,519 um2, 55.6%
 ===========  ===============  ========  ==========  ========  ========  ======  ======================
 
 route-b's DRC figure is the first detailed-route pass; the run had not converged when it was stopped.
@@ -45,3 +47,8 @@ tree stage, built by make with the same script, gave the same setup figure and 5
 postroute-f is make's post-route stage on route-f (repair on route-f's extraction, then a route from the
 guides); its timing is signoff-d's, its hold figure the worst at FF, and its DRC figure the router's after 22
 passes.
+route-g (make, 7ec4ffc, ``build/flow_g``) adds the calibrated global-route estimate, the setup and slew
+margins before routing and the leaf buffers at their registers; its timing is the post-route stage's reading
+of ``route.spef`` before its repair, its hold figure the worst at FF, and its DRC figure the router's after 9
+passes. postroute-g is its post-route stage (repair, then a route from the guides); its timing is signoff-e's
+and its DRC figure the router's after 10 passes.
