@@ -428,6 +428,13 @@ rule still let a buffer move that also headed an SRAM clock chain, and that bank
 ECO), the move now happens in the tree stage (Leaf buffers, above), and the post-route rule only stands in
 for a leaf that routing still leaves over the limit.
 
+On postroute-g (signoff-e), with the leaves moved in the tree stage, no register clock pin is over 39.5 ps at
+TT, the port registers lie within 26.8 ps of the mean and the register skew is 87.5 ps at SS, over the 60 ps
+target. One leaf misses the design's intent: ``clkbuf_leaf_30_core_clk`` carries the heads of all six bank-1
+SRAM chains and two read gates over 65 x 30 um, because every chain hangs on the nearest gate-free branch.
+Its far gate sees 118.1 ps at SS against the 120 ps limit, and bank 1's SRAMs were the worst hold endpoints
+before the post-route repair (route-g). The SRAM chains need a branch of their own.
+
 Floorplan
 ---------
 

@@ -156,3 +156,24 @@ The five nets took six buffers at 1.94 to 2.49 times the kit's wire RC. The repa
 that OpenROAD does not document (``rsz::repair_net_cmd``, ``est::estimate_parasitic_net``). Nineteen nets
 between the 192 ps target and 240 ps keep the same cause and are left. No route was run, so whether the new
 buffers hold after the route from the guides is not known.
+
+Fourth trial: on postroute-g
+----------------------------
+
+The same script (7ec4ffc) on make's final database of postroute-g and its extracted SPEF, four threads,
+detailed route left out, into ``build/b0_g_trial``. Figures on the ECO's own estimate; the hold-buffer share
+is ``scripts/hold_buffer_share.py`` on the trial's DEF against postroute-g's:
+
+=================================  ======================  ======================
+figure, ECO's own estimate         before the ECO          after the ECO
+=================================  ======================  ======================
+setup at SS, worst / TNS           -42.0 / -43.6 ps        +0.8 ps / 0
+hold at SS / FF, worst             +1.2 / -5.5 ps          +11.3 / +2.1 ps
+data slew over 240 ps              478 pins, 319.8 ps      0 pins, worst 231.3 ps
+instances touched                  --                      797 of 73,526 (1.08%): 755 added, 42 resized
+hold buffers (A0 and ECO)          1,913                   1,991, 1.43% of 10,170.0 um2
+=================================  ======================  ======================
+
+Two nets were repaired on their own wire ratio (1.96 and 1.54 times the kit's RC), and 13 resizes that did
+not fit in place were undone. The trial was not routed: B0's route from the guides takes as long as A0's
+(1 h 20 min here), and it did not fit in the session after postroute-g and signoff-e.
