@@ -134,7 +134,7 @@ Third trial: on postroute-f, with the repair of detoured nets
 -------------------------------------------------------------
 
 The ECO script of commit 7ec4ffc ran on make's final database of postroute-f and its extracted SPEF, at four
-threads, with detailed route left out (``SKIP_DETAILED_ROUTE=1``), into ``build/b0_helper``. The trial before
+threads, with detailed route left out (``SKIP_DETAILED_ROUTE=1``), into a scratch build folder. The trial before
 it, with the script of 226867c plus the constraint read after the SPEF, ended with 43 pins over 240 ps on
 five nets (worst 377.7 ps at ``_115028_/A2``). On each of them the resizer saw the violation on the SPEF but
 judged its buffering on a Steiner tree that carried 1.6 to 2.5 times less wire capacitance than the route,
