@@ -39,7 +39,6 @@ read_constraints func
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-
 # The top's tree supplies the source latency, so the model starts at the clock ports.
 set_clock_latency -source 0 [all_clocks]
 set lib $views/veery_pf_$view.lib

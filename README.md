@@ -33,24 +33,24 @@ SRAMs' typical-only timing views (every timing figure, power) are estimates in t
 | outline | 4:1 die, 34,400 to 34,900 um2 | die 371.520 x 92.880 um (4.000:1, 34,507 um2), core 367.200 x 88.560 um | same | signoff-e, 7ec4ffc |
 | core clock, global route | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | -2.1 ps, TNS -11.7 ps, with a 20 ps margin asked | not built | route-g, 7ec4ffc |
 | core clock, routed and extracted | the same | -42.0 ps on 2 endpoints at SS (postroute-g); -115.0 ps before the post-route stage (route-g); +150.6 ps at TT, +199.2 ps at FF | not built | signoff-e, 7ec4ffc |
-| hold | 5 ps uncertainty (B0 10 ps), SS and FF | -0.5 ps at FF on 1 endpoint, +6.3 ps at SS, +7.5 ps at TT | trial on postroute-g: +2.1 ps at FF, +11.3 ps at SS on the ECO's estimate | signoff-e; eco-b0 |
+| hold | 5 ps uncertainty (B0 10 ps), SS and FF | -0.5 ps at FF on 1 endpoint, +6.3 ps at SS, +7.5 ps at TT | trial on postroute-g: +2.1 ps at FF, +11.3 ps at SS on the ECO's estimate | signoff-e, 7ec4ffc; eco-b0 (trial, 7ec4ffc) |
 | training and request throughput | 1 event and 2 requests a cycle | 1.000 and 2.000 | RTL unchanged | bench `test=workload`, d391d86; again in signoff-e |
 | trigger-hit latency | at most 9 cycles | 9 (8 before the compare stage) | RTL unchanged | bench `test=latency`, d391d86 |
 | cells | about 68,000 placed (first estimate 50,000; ceiling 100,000) | 64,629 synthesized, 68,285 routed | -- | signoff-e, 7ec4ffc |
-| macros | 16, 7,906 um2 | 16, 7,906 um2 | same | signoff-e |
-| utilization | 52% at the start | 51.7% at the floorplan (frozen netlist), 55.6% routed | -- | route-g |
+| macros | 16, 7,906 um2 | 16, 7,906 um2 | same | signoff-e, 7ec4ffc |
+| utilization | 52% at the start | 51.7% at the floorplan (frozen netlist), 55.6% routed | -- | route-g, 7ec4ffc |
 | register skew, port skew | 60 ps placed target; port 58.8 ps | 87.5 ps and 26.8 ps at SS | frozen tree | signoff-e, 7ec4ffc |
 | clock slew | 60 ps at TT at register pins (sign-off); 120 ps at every clock pin (own) | worst 39.5 ps at TT, 0 pins over; own check passes, worst 118.1 ps at SS (a read gate on `clkbuf_leaf_30_core_clk`) | frozen tree | signoff-e, 7ec4ffc |
-| hold buffers | under 10% of cell area (B0) | 1,913, 1.39% of cell area (own script, routed) | trial on postroute-g: 1,991, 1.43% | postroute-g, own script; eco-b0 |
+| hold buffers | under 10% of cell area (B0) | 1,913, 1.39% of cell area (own script, routed) | trial on postroute-g: 1,991, 1.43% | postroute-g, 7ec4ffc, own script; eco-b0 (trial, 7ec4ffc) |
 | global-route overflow and bands | 0, bands under 0.75 of nominal | 0, worst band 0.64 | -- | route-g, 7ec4ffc |
 | routing, DRC, LVS | clean | 0 router markers after 10 passes; routing, DRC deck and LVS pass (0 shorts, 0 opens) | -- | postroute-g and signoff-e, 7ec4ffc |
 | line and branch coverage | 90% each | 99.77% and 98.82% | RTL unchanged | function run, d391d86; again in signoff-e |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor is equivalent), 20 of 20 | RTL unchanged | function run, d391d86 |
-| SLVT share | at most 35% | 1.2% (own script, routed) | -- | postroute-g, own script |
+| SLVT share | at most 35% | 1.2% (own script, routed) | -- | postroute-g, 7ec4ffc, own script |
 | power, static IR drop | estimate; 3% per rail | 85.2 mW at TT; 2.17% VDD, 1.96% VSS | -- | signoff-e, 7ec4ffc |
-| data slew | 300 ps (B0 240 ps) | 4 pins over at SS, worst 319.8 ps | trial on postroute-g: 0 pins over 240 ps (worst 231.3 ps) on the ECO's estimate | signoff-e; eco-b0 |
-| instances touched (B0) | at most 3% | -- | trials: 1.55% (route-d), 1.09% (route-f repaired), 1.21% (postroute-f), 1.08% (postroute-g) | eco-b0 |
-| hand-off views | GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC | built from postroute-g (`make views_a0`), every model read back | not built | postroute-g |
+| data slew | 300 ps (B0 240 ps) | 4 pins over at SS, worst 319.8 ps | trial on postroute-g: 0 pins over 240 ps (worst 231.3 ps) on the ECO's estimate | signoff-e, 7ec4ffc; eco-b0 (trial, 7ec4ffc) |
+| instances touched (B0) | at most 3% | -- | trials: 1.55% (route-d), 1.09% (route-f repaired), 1.21% (postroute-f), 1.08% (postroute-g) | eco-b0 (last trial with 7ec4ffc) |
+| hand-off views | GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC | built from postroute-g (`make views_a0`), every model read back | not built | postroute-g, 7ec4ffc |
 
 ## What is closed and what is open
 
