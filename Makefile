@@ -106,7 +106,7 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl -log $(BUILD)/logs/route.log
 route: $(BUILD)/route.odb
 
-# Repair on the extracted parasitics of the routed database, incremental route, fill and the final views.
+# Repair on the extracted parasitics of the routed database and a route from the guides; no fill yet.
 $(BUILD)/postroute.inputs: $(BUILD)/route.odb FORCE
 	$(call stamp,$< $(BUILD)/route.spef flow/postroute.tcl flow/reroute.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES),ROUTE_END_ITER=$(ROUTE_END_ITER) SKIP_DETAILED_ROUTE=$(SKIP_DETAILED_ROUTE))
 $(BUILD)/postroute.odb: $(BUILD)/postroute.inputs
@@ -181,9 +181,11 @@ $(B0_SDC)/veery_pf_func.sdc: eco/b0_sdc.patch $(SDC_FILES)
 	cp $(SDC_FILES) $(B0_SDC)/
 	patch -p2 -d $(B0_SDC) --no-backup-if-mismatch --quiet < eco/b0_sdc.patch
 
+# A0's SPEF follows from its final database and flow/report_final.tcl, and carries the date of its writing, so
+# the stamp hashes those two and not the SPEF: a rerun of A0's report alone does not route B0 again.
 $(B0_BUILD)/eco_b0.inputs: $(BUILD)/final.odb $(BUILD)/reports/final_summary.txt $(B0_SDC)/veery_pf_func.sdc FORCE
 	@mkdir -p $(B0_BUILD)/reports $(B0_BUILD)/logs
-	$(call stamp,$< $(BUILD)/final.spef flow/eco_b0.tcl flow/reroute.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(B0_SDC)/*.sdc,ROUTE_END_ITER=$(ROUTE_END_ITER) SKIP_DETAILED_ROUTE=$(SKIP_DETAILED_ROUTE))
+	$(call stamp,$< flow/report_final.tcl flow/eco_b0.tcl flow/reroute.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(B0_SDC)/*.sdc,ROUTE_END_ITER=$(ROUTE_END_ITER) SKIP_DETAILED_ROUTE=$(SKIP_DETAILED_ROUTE))
 $(B0_BUILD)/eco_b0.odb: $(B0_BUILD)/eco_b0.inputs
 	BUILD=$(B0_BUILD) A0_BUILD=$(BUILD) SDC_DIR=$(B0_SDC) NUM_THREADS=$(ROUTE_THREADS) \
 	    $(OPENROAD) flow/eco_b0.tcl -log $(B0_BUILD)/logs/eco_b0.log

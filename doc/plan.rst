@@ -618,9 +618,12 @@ database:
   240 ps, then hold at FF and SS. The resizer finds a slew violation on the extracted wire but places its
   buffers on a Steiner tree, and on nets that A0's route detours the tree already meets the limit, so it adds
   nothing (on postroute-f, five nets with 1.6 to 2.5 times the tree's wire capacitance stayed at up to
-  377.7 ps). Each net still over 240 ps is therefore repaired once more on a wire model scaled by its own
-  ratio of extracted to estimated capacitance. Hold repair never takes a path below its setup margin, so setup is not
-  traded for hold, and a bounded setup repair follows only if the worst setup slack ended below A0's.
+  377.7 ps). Each net still over the ECO's target (192 ps, 20% under 240 ps) is therefore repaired once more
+  on a wire model scaled by its own ratio of extracted to estimated capacitance; the post-route stage does the
+  same (see Post-route repair). Hold is repaired with 8 ps over the 10 ps uncertainty, since the route from
+  the guides moves hold by a few ps (5.4 ps on one SRAM data input of eco-b0-g). Hold repair never takes a
+  path below its setup margin, so setup is not traded for hold, and a bounded setup repair follows only if the
+  worst setup slack ended below A0's.
 - Every cell with a pin on a clock net keeps its master, and every cell of A0 keeps its place. A resized
   cell stays at its A0 origin, and a resize that does not fit there is undone. All cells of A0 are locked
   while the new cells are legalized. The router could not route A0's finished database incrementally
@@ -650,6 +653,27 @@ standard-cell area  The area of the kit's core cells from their LEF sizes, taps 
 B0 is signed off under its own configuration with A0's limits, the B0 clock uncertainty, B0's SDC files and a
 frozen table that compares ports, pin shapes and order, the outline, the clock tree, the logic and the
 placement of every A0 cell with A0's final database.
+
+Post-route repair
+-----------------
+
+The post-route stage (``flow/postroute.tcl``, ``make postroute``) reads the detailed route and its extraction.
+A route that meets every limit is kept as it is. Otherwise the stage moves clock leaf buffers whose register
+pins are over 55 ps, repairs slew and capacitance, then setup at SS and hold at FF and SS, then slew once more,
+legalizes the new and resized cells with every other cell locked, and routes from the incremental global
+route's guides. It saves its database before fill; the close stage fills it.
+
+Slew and capacitance are repaired to 20% under the constraints' limits. At 10% (postroute-g) the new route
+took two nets that the repair had left under 300 ps to 319.8 ps, because the route from the guides detours
+nets that the repair judged on Steiner trees. The resizer also leaves a net that the extraction shows over the
+target and a Steiner tree does not: on postroute-g, net ``_005401_`` stood at 291 ps on the route's
+extraction, over the 270 ps target, was left, and ended at 306.9 ps. Each such net is repaired once more on a
+wire model scaled by its own ratio of extracted to estimated wire capacitance, raised in steps to three
+times until the resizer changes the net (``repair_detoured_nets`` in ``flow/reroute.tcl``, which the B0 ECO
+shares). A net that still does not change is named in the log and left to the second slew repair and to the
+stage's slew report after it. On postroute-h the first pass repaired 33 nets and left 24, most of them nets of
+buffers that the repair had just added, each with a short wire and up to 16 loads; after the setup, hold and
+second slew repairs no pin stood over 240 ps on the estimates.
 
 Closing swaps
 -------------

@@ -44,94 +44,16 @@ proc undo_misfits {cells_before} {
     return $reverted
 }
 
-# DETOURED NETS
-# repair_design finds a violation on the extracted slew but places its buffers on a Steiner tree. Where A0's
-# route detours (postroute-f: 1.6 to 2.5 times the tree's wire capacitance on the nets left over 240 ps, with
-# 377.7 ps extracted against 104 ps estimated), the tree meets the limit, so no buffer goes in and the net
-# still counts as repaired. Each such net is repaired once more on a signal wire model scaled by its own ratio
-# of extracted to estimated wire capacitance, raised in steps until the resizer changes the net, and every net
-# that this changes is then estimated at the kit's figures.
-proc wire_capacitance {net} {
-    sta::redirect_string_begin
-    set failed [catch {report_net -digits 3 [get_full_name $net]} message]
-    set text [sta::redirect_string_end]
-    if {$failed} {
-        error $message
-    }
-    if {![regexp {Wire capacitance: ([0-9.]+)} $text - capacitance]} {
-        error "report_net gave no wire capacitance for [get_full_name $net]"
-    }
-    return $capacitance
-}
-
-proc slew_violating_nets {} {
-    set nets {}
-    foreach pin [get_pins -hierarchical *] {
-        if {[get_property $pin slew_max_rise] <= $::slew_limit && [get_property $pin slew_max_fall] <= $::slew_limit} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} { dict set nets [get_full_name $net] 1 }
-    }
-    return [dict keys $nets]
-}
-
-proc net_terms {net} {
-    set names {}
-    foreach term [[sta::sta_to_db_net $net] getITerms] {
-        lappend names [[$term getInst] getName]/[[$term getMTerm] getName]
-    }
-    return [lsort $names]
-}
-
-proc repair_detoured_nets {margin} {
-    set text [read [set file [open $::platform_dir/setRC.tcl]]]
-    close $file
-    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)\s*$} $text - resistance capacitance]} {
-        error "setRC.tcl: no signal wire RC"
-    }
-    set pins_before [net_pins]
-    set repaired 0
-    foreach name [slew_violating_nets] {
-        set net [get_nets $name]
-        set terms [net_terms $net]
-        set extracted [wire_capacitance $net]
-        est::estimate_parasitic_net $net
-        set scale [expr {max(1.0, $extracted / max([wire_capacitance $net], 1e-3))}]
-
-        # The wire on the lower layers is more resistive than the model, so a net can still pass on the scaled
-        # estimate. Its SPEF figures are gone by then, so the model is raised until the resizer changes the net.
-        set step 1.0
-        while {[net_terms $net] eq $terms && $step <= 3.0} {
-            set_wire_rc -signal -resistance [expr {$resistance * $scale * $step}] \
-                -capacitance [expr {$capacitance * $scale * $step}]
-            est::estimate_parasitic_net $net
-            rsz::repair_net_cmd $net 0 $margin $margin
-            set step [expr {$step + 0.25}]
-        }
-        set_wire_rc -signal -resistance $resistance -capacitance $capacitance
-        if {[net_terms $net] eq $terms} {
-            error "$name: no repair at up to 3 times its extracted wire RC"
-        }
-        puts [format "eco_b0: %s wire %.1f fF extracted, repaired at %.2f times the wire RC" \
-            $name $extracted [expr {$scale * ($step - 0.25)}]]
-        incr repaired
-    }
-    set changed 0
-    dict for {name pins} [net_pins] {
-        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-        est::estimate_parasitic_net [get_nets $name]
-        incr changed
-    }
-    puts "eco_b0: $repaired nets over the slew limit repaired again, $changed nets estimated again"
-}
-
 # REPAIR BOUNDS
 # The resizer judges a net that it buffers on Steiner estimates, which run shorter than routed wires, so at a
 # 5% margin a twentieth of route-d's violations of 240 ps were left as they were. The ECO aims lower, and the
-# nets that still stand over the limit are repaired on their own wire ratio (see DETOURED NETS).
+# nets that still stand over the target are repaired on their own wire ratio (see DETOURED NETS in
+# flow/reroute.tcl). The route from the guides moves hold by a few ps, and the close stage can slow a path only
+# where it has an SLVT cell: on eco-b0-g, at a 5 ps margin, it moved one SRAM data input's hold by 5.4 ps and
+# left it at -0.011 ps at FF, on a path with no SLVT cell, so the margin is 8 ps.
 set slew_limit 240                      ;# ps, B0's data slew limit
 set eco_slew_margin 20                  ;# percent under B0's 240 ps data slew limit
-set eco_hold_margin 5                   ;# ps over B0's 10 ps hold uncertainty, at both corners; the route moves hold
-                                        ;# by a few ps, and the close stage can slow a path only where it has SLVT cells
+set eco_hold_margin 8                   ;# ps over B0's 10 ps hold uncertainty, at both corners
 set eco_hold_buffer_percent 2           ;# cap on hold buffers added, as a share of the cells; the ECO may touch 3%
 set eco_setup_endpoints 5               ;# percent of the failing endpoints, worst first
 set eco_setup_passes 3                  ;# passes on each endpoint
@@ -186,7 +108,7 @@ set slvt [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_utilization 75
-repair_detoured_nets $eco_slew_margin
+repair_detoured_nets eco_b0 $slew_limit $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use $slvt
 set_dont_use $clock_cells
@@ -218,7 +140,7 @@ set reverted [undo_misfits $cells_before]
 set_dont_use [concat $clock_cells $slvt]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_utilization 75
-repair_detoured_nets $eco_slew_margin
+repair_detoured_nets eco_b0 $slew_limit $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use [concat $clock_cells $slvt]
 set_dont_use $dont_use

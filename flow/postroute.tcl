@@ -9,7 +9,10 @@ set_dont_use $dont_use
 
 # REPAIR BOUNDS
 # Repairs on the routed database run on extracted parasitics, so the margins are smaller than before routing.
-set postroute_slew_margin 10            ;# percent under the slew and capacitance limits
+set postroute_slew_limit 300            ;# ps, the data slew limit of the constraints
+set postroute_slew_margin 20            ;# percent under the slew and capacitance limits; at 10 the route from the
+                                        ;# guides took postroute-g's nets from under the target to 319.8 ps, and
+                                        ;# B0's ECO at 20 left none over its own limit
 set postroute_clock_pin_slew 55         ;# ps, register clock pins at the worst corner (60 at TT in sign-off)
 set postroute_clock_pin_limit 60        ;# ps, sign-off's clock pin limit at TT, read here at the worst corner
 set postroute_clock_move_distance 5     ;# um, a clock leaf buffer nearer than this to its sinks' centre stays
@@ -37,7 +40,7 @@ lap postroute "timing before repair"
 
 # NOTHING TO REPAIR
 # A routed database that already meets every limit that the repairs below serve keeps its wires: no cell changes,
-# so no route follows, and the stage goes on to fill. The limits are the constraints' own, without the margins.
+# so no route follows, and the database is saved as it is. The limits are the constraints' own, without the margins.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set slew_count [sta::max_slew_violation_count]
@@ -49,8 +52,6 @@ puts [format "postroute: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance
     $postroute_clock_pin_limit [expr {$clean ? "nothing to repair" : "repair and route"}]]
 if {$clean} {
     save postroute
-    write_final_views
-    lap postroute "fill and writing"
     exit
 }
 
@@ -73,11 +74,14 @@ puts "postroute: [llength $clock_moved] clock leaf buffers moved"
 lap postroute "clock leaves"
 
 # DESIGN REPAIR
-# As in the earlier stages, buffers stay LVT and scan_en is freed so that its tree is repaired too.
+# As in the earlier stages, buffers stay LVT and scan_en is freed so that its tree is repaired too. Nets that
+# the extraction shows over the target and a Steiner tree does not are repaired on their own wire ratio (see
+# DETOURED NETS in flow/reroute.tcl).
 set slvt [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin -max_utilization 75
+repair_detoured_nets postroute $postroute_slew_limit $postroute_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use $slvt
 set_dont_use $dont_use
@@ -99,6 +103,7 @@ lap postroute "hold repair"
 set_dont_use $slvt
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin -max_utilization 75
+repair_detoured_nets postroute $postroute_slew_limit $postroute_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use $slvt
 set_dont_use $dont_use
@@ -133,6 +138,5 @@ route_detailed postroute
 lap postroute "detailed route"
 save postroute
 
-# FILL AND FINAL VIEWS
-write_final_views
-lap postroute "fill and writing"
+# The close stage (flow/close.tcl, make close) extracts this database, closes what the route left by threshold
+# swaps, and fills it.

@@ -98,6 +98,105 @@ proc pin_slew {pin} {
     expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
 }
 
+# DATA PINS OVER A SLEW LIMIT
+# Input pins on signal nets whose slew exceeds the limit (ps) at either corner. Clock nets keep their own limit
+# and are left to the tree. The detoured-net repair below and the close stage's swaps share this scan.
+proc data_pins_over_slew {limit} {
+    set pins {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input" || [pin_slew $pin] <= $limit} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# DETOURED NETS
+# repair_design finds a violation on the extracted slew but places its buffers on a Steiner tree. Where the
+# route detours (postroute-f: 1.6 to 2.5 times the tree's wire capacitance on the nets left over 240 ps, with
+# 377.7 ps extracted against 104 ps estimated), the tree meets the target, so no buffer goes in and the net
+# still counts as repaired. Each net still over the stage's target (the limit less the margin) is repaired once
+# more on a signal wire model scaled by its own ratio of extracted to estimated wire capacitance, raised in
+# steps until the resizer changes the net, and every net that this changes is then estimated at the kit's
+# figures. The target, not the limit, is the threshold: on postroute-g net _005401_ stood at 291 ps on the
+# route's extraction, under 300 ps and over the 270 ps target, was left as it was, and the route from the
+# guides took it to 319.8 ps.
+proc wire_capacitance {net} {
+    sta::redirect_string_begin
+    set failed [catch {report_net -digits 3 [get_full_name $net]} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        error $message
+    }
+    if {![regexp {Wire capacitance: ([0-9.]+)} $text - capacitance]} {
+        error "report_net gave no wire capacitance for [get_full_name $net]"
+    }
+    return $capacitance
+}
+
+proc net_terms {net} {
+    set names {}
+    foreach term [[sta::sta_to_db_net $net] getITerms] {
+        lappend names [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    return [lsort $names]
+}
+
+# limit in ps, margin in percent under it; stage names the log lines.
+proc repair_detoured_nets {stage limit margin} {
+    set text [read [set file [open $::platform_dir/setRC.tcl]]]
+    close $file
+    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)\s*$} $text - resistance capacitance]} {
+        error "setRC.tcl: no signal wire RC"
+    }
+    set target [expr {$limit * (1 - $margin / 100.0)}]
+    set names {}
+    foreach pin [data_pins_over_slew $target] {
+        dict set names [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    set pins_before [net_pins]
+    set repaired 0
+    set left {}
+    foreach name [dict keys $names] {
+        set net [get_nets $name]
+        set terms [net_terms $net]
+        set extracted [wire_capacitance $net]
+        est::estimate_parasitic_net $net
+        set scale [expr {max(1.0, $extracted / max([wire_capacitance $net], 1e-3))}]
+
+        # The wire on the lower layers is more resistive than the model, so a net can still pass on the scaled
+        # estimate. Its SPEF figures are gone by then, so the model is raised until the resizer changes the net.
+        set step 1.0
+        while {[net_terms $net] eq $terms && $step <= 3.0} {
+            set_wire_rc -signal -resistance [expr {$resistance * $scale * $step}] \
+                -capacitance [expr {$capacitance * $scale * $step}]
+            est::estimate_parasitic_net $net
+            rsz::repair_net_cmd $net 0 $margin $margin
+            set step [expr {$step + 0.25}]
+        }
+        set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+        if {[net_terms $net] eq $terms} {
+            # The stage's own slew report after the repair, and sign-off, show what such a net still gives.
+            lappend left $name
+            puts [format "%s: %s wire %.1f fF extracted, left as it was at up to 3 times its wire RC" \
+                $stage $name $extracted]
+            continue
+        }
+        puts [format "%s: %s wire %.1f fF extracted, repaired at %.2f times the wire RC" \
+            $stage $name $extracted [expr {$scale * ($step - 0.25)}]]
+        incr repaired
+    }
+    set changed 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+        est::estimate_parasitic_net [get_nets $name]
+        incr changed
+    }
+    puts [format "%s: %d nets over %.0f ps repaired again, %d left, %d nets estimated again" \
+        $stage $repaired $target [llength $left] $changed]
+}
+
 proc register_clock_pins {} {
     set pins {}
     foreach pin [concat [all_registers -clock_pins] [get_pins -quiet *u_icg*/CLK]] {

@@ -7,7 +7,7 @@
 #
 # Each swap is tried and kept only if the figure that it serves gets better and no other class falls below its
 # floor; otherwise the cell gets its master back. Setup is judged at the slow corner, hold at both. The
-# procedures use pin_slew from flow/reroute.tcl, which the stage sources first.
+# procedures use pin_slew and data_pins_over_slew from flow/reroute.tcl, which the stage sources first.
 
 # The other flavour of a cell, or "" where the kit has none or the cell is not a standard cell. Registers and
 # clock gates change flavour only where vt_allow_registers is 1.
@@ -235,13 +235,8 @@ proc vt_close_slew {limit setup_floor hold_floor} {
     set kept {}
     set block [ord::get_db_block]
     set drivers {}
-    foreach pin [get_pins -hierarchical *] {
-        if {[get_property $pin direction] ne "input" || [pin_slew $pin] <= $limit} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        set db_net [sta::sta_to_db_net $net]
-        if {[$db_net getSigType] eq "CLOCK"} continue
-        foreach term [$db_net getITerms] {
+    foreach pin [data_pins_over_slew $limit] {
+        foreach term [[sta::sta_to_db_net [get_nets -of_objects $pin]] getITerms] {
             if {[$term isOutputSignal]} { dict lappend drivers [[$term getInst] getName] [get_full_name $pin] }
         }
     }
