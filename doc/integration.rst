@@ -49,7 +49,7 @@ east-west. The block routes on M1 to M7; M8 and M9 are free over it. The supply 
 the M7 straps, which run north-south over the whole core height at 10.8 um pitch; the top connects to them
 from M8.
 
-The signal pins, from the A0 database of postroute-g, the database that make builds, are the same as postroute-f's (``scripts/pin_map.py``, which reads the final DEF; B0's pins
+The signal pins, from the A0 database of close-h, the database that make builds, are the same as postroute-f's (``scripts/pin_map.py``, which reads the final DEF; B0's pins
 are A0's). Spans are measured along the edge from the die's south-west corner:
 
 =====  =================  ======  ====  =====  ========================
@@ -109,18 +109,18 @@ Both clocks enter on the west edge. Insertion delay and skew at the registers, e
 ==========  ======  =======================================  ================  ====================
 clock       corner  register latency min / mean / max        spread            run
 ==========  ======  =======================================  ================  ====================
-core_clk    SS      385.7 / 419.4 / 473.2 ps (8,743 pins)    87.5 ps           close-g
-core_clk    FF      245.9 / 269.5 / 312.4 ps                 66.6 ps           close-g
-fab_clk     SS      143.6 / 152.1 / 157.4 ps (204 pins)      13.8 ps           close-g
-fab_clk     FF      87.3 / 91.6 / 95.1 ps                    7.7 ps            close-g
+core_clk    SS      386.0 / 419.0 / 473.1 ps (8,743 pins)    87.1 ps           close-h
+core_clk    FF      246.1 / 269.3 / 312.7 ps                 66.6 ps           close-h
+fab_clk     SS      143.2 / 152.0 / 157.4 ps (204 pins)      14.2 ps           close-h
+fab_clk     FF      87.0 / 91.4 / 95.1 ps                    8.1 ps            close-h
 ==========  ======  =======================================  ================  ====================
 
-The mean arrivals that the port budgets count from are 419.4 ps (SS), 324.5 ps (TT) and 269.5 ps (FF) for
-``core_clk``, and 152.1, 113.4 and 91.6 ps for ``fab_clk`` (signoff-f). The port registers lie within 26.8 ps
-of the mean at SS (limit 58.8 ps), and clock slew at register pins is at most 39.5 ps at TT (signoff-f). The
-figures are from A0's make-built database (close-g), which is not signed off: two data pins are over the
-300 ps slew limit (306.9 ps). B0 keeps A0's tree; its register latency at SS is 386.0 / 419.5 / 474.1 ps and
-its port skew 26.5 ps (eco-b0-g, signoff-g).
+The mean arrivals that the port budgets count from are 419.0 ps (SS), 324.3 ps (TT) and 269.3 ps (FF) for
+``core_clk``, and 152.0, 113.3 and 91.4 ps for ``fab_clk`` (signoff-i). The port
+registers lie within 26.0 ps of the mean at SS (limit 58.8 ps), and clock slew at register pins is at most
+41.3 ps at TT (signoff-i). The figures are from A0's make-built database (close-h), which is signed off. B0 keeps
+A0's tree; its mean arrivals are 418.7, 324.0 and 269.1 ps for ``core_clk`` and 152.1, 113.3 and 91.5 ps for
+``fab_clk``, and its port skew is 25.8 ps at SS (eco-b0-h, signoff-i).
 
 In shift mode both clock ports run at 100 MHz.
 
@@ -198,11 +198,11 @@ IR drop:
 ======================================  ==========================  ==========
 figure                                  value                       run
 ======================================  ==========================  ==========
-total power at TT (workload activity)   85.2 mW                     signoff-f
-of which the SRAM macros                70.4 mW                     signoff-e
-internal / switching / leakage          51.9 / 6.3 / 2.2 mW         signoff-e
-clock network                           5.3 mW                      signoff-e
-static IR drop, VDD / VSS               2.17% (15.2 mV) / 1.96%     signoff-f
+total power at TT (workload activity)   85.19 mW                    signoff-i
+of which the SRAM macros                70.4 mW                     signoff-i
+internal / switching / leakage          51.9 / 6.3 / 2.2 mW         signoff-i
+clock network                           5.3 mW                      signoff-i
+static IR drop, VDD / VSS               2.17% (15.2 mV) / 1.96%     signoff-i
 limit                                   3% of the supply per rail   specification
 ======================================  ==========================  ==========
 
@@ -232,21 +232,21 @@ B0 against A0
 
 B0 is an ECO on A0's routed database (``flow/eco_b0.tcl``, implementation plan, B0 ECO), routed again and
 ended by the close stage (implementation plan, Closing swaps). Its RTL, pins, macros, clock tree and scan
-chains are A0's; ``signoff/veery_pf_b0.toml`` holds them frozen, and signoff-g found 0 changes.
+chains are A0's; ``signoff/veery_pf_b0.toml`` holds them frozen, and signoff-i found 0 changes.
 
 =========================================  ========================  ===========================================
-item                                       A0 (close-g, signoff-f)   B0 (eco-b0-g, signoff-g)
+item                                       A0 (close-h, signoff-i)   B0 (eco-b0-h, signoff-i)
 =========================================  ========================  ===========================================
 hold uncertainty, both clocks              5 ps                      10 ps
 max transition, data nets                  300 ps                    240 ps
 max transition, clock nets                 120 ps                    120 ps
-setup at SS with 5% OCV                    +5.2 ps                   +9.5 ps
-hold at FF                                 +1.0 ps                   -0.011 ps on one SRAM data pin (open)
-worst data slew                            306.9 ps, 2 pins (open)   234.3 ps, 0 pins over
-instances touched by the ECO               --                        886 of 73,526 (1.21%), limit 3%
-hold buffers, A0's and the ECO's           1,913 (1.39%)             2,076 (1.49% of cell area), limit 10%
+setup at SS with 5% OCV                    +5.4 ps                   +8.7 ps
+hold at FF                                 +1.2 ps                   +0.6 ps
+worst data slew                            280.6 ps, 0 pins over     232.0 ps, 0 pins over
+instances touched by the ECO               --                        1,191 of 73,657 (1.62%), limit 3%
+hold buffers, A0's and the ECO's           1,919 (1.39%)             2,357 (1.68% of cell area), limit 10%
 =========================================  ========================  ===========================================
 
 The B0 views replace A0's one for one: the top needs no change of pins, clocks or scan, and the B0 models'
-hold figures are at the B0 uncertainty. ``make views_a0`` and ``make views_b0`` built both sets from close-g
-and eco-b0-g; every model read back with one pin for each of the 397 ports.
+hold figures are at the B0 uncertainty. ``make views_a0`` and ``make views_b0`` built both sets from close-h
+and eco-b0-h; every model read back with one pin for each of the 397 ports.

@@ -30,6 +30,9 @@ route-g      detailed route   -115.0    -149        -6.9      0         0       
 postroute-g  detailed route   -42.0     -44         -0.5      0         0       32,519 um2, 55.6%
 close-g      detailed route   +5.2      0           +1.0      0         0       32,519 um2, 55.6%
 eco-b0-g     detailed route   +9.5      0           -0.011    0         0       32,519 um2, 56.1%
+postroute-h  detailed route   -35.5     -195        -3.2      0         0       32,519 um2, 55.7%
+close-h      detailed route   +5.4      0           +1.2      0         0       32,519 um2, 55.7%
+eco-b0-h     detailed route   +8.7      0           +0.6      0         0       32,519 um2, 56.3%
 ===========  ===============  ========  ==========  ========  ========  ======  ======================
 
 route-b's DRC figure is the first detailed-route pass; the run had not converged when it was stopped.
@@ -58,3 +61,8 @@ close-g is the close stage (threshold swaps on the routed database, no new route
 signoff-f's and its DRC figure postroute-g's route, whose wires it keeps.
 eco-b0-g is B0, the B0 ECO and its close stage on close-g (make eco_b0); its timing is signoff-g's at B0's
 10 ps hold uncertainty, and its DRC figure the router's after 13 passes of the route from the guides.
+postroute-h is the post-route stage on route-g again, with slew repaired to 20% under the limit and the
+detoured-net repair (5b068e9); its timing is the close stage's reading of its extraction, before any swap, and
+its DRC figure the router's after 9 passes. close-h is the close stage on postroute-h; its timing is
+signoff-i's. eco-b0-h is B0 on close-h; its timing is signoff-i's at B0's 10 ps hold uncertainty, and its DRC
+figure the router's after 22 passes of the route from the guides.

@@ -7,61 +7,61 @@ to two requests a cycle to the L2 miss queue, and its tuning registers and count
 slave on the fabric clock. The block `veery_pf` is one flat level of about 68,000 cells and 16 SRAM macros,
 implemented in ASAP7 for 850 MHz (1.176 ns at SS, 0.63 V, 100 C) on a 4:1 die of 371.520 x 92.880 um.
 
-![routed layout of B0 (eco-b0-g)](runs/eco-b0-g.png)
+![routed layout of B0 (eco-b0-h)](runs/eco-b0-h.png)
 
-The design is **not signed off**, neither A0 nor B0, and release 1.0 has not been made. Each level misses on
-one item, which `signoff/pending` lists:
+Both levels are signed off: a whole `signoff run` gives **SIGNOFF PASS** for A0 (`veery_pf`, close-h) and
+for B0 (`veery_pf_b0`, eco-b0-h), and the project's own scripts pass on both (signoff-i,
+`runs/signoff-i.rst`). `signoff/pending` is empty.
 
-- A0 (close-g): data slew on 2 pins of one net at 306.9 ps against 300 ps. Setup (+5.2 ps at SS), hold
-  (+1.0 ps at FF) and every other check pass.
-- B0 (eco-b0-g): hold at FF misses by 0.011 ps on one SRAM data pin. Setup (+9.5 ps at SS), data slew at
-  240 ps, the frozen table and every other check pass; the ECO touched 1.21% of A0's instances, and hold
-  buffers are 1.49% of cell area.
+- A0 (close-h): setup +5.4 ps at SS, hold +1.2 ps at FF, data slew at most 280.6 ps against 300 ps.
+- B0 (eco-b0-h): setup +8.7 ps at SS, hold +0.6 ps at FF at the 10 ps uncertainty, data slew at most
+  232.0 ps against 240 ps; the ECO touched 1.62% of A0's instances, hold buffers are 1.68% of cell area, and
+  the frozen table finds 0 changes.
 
-`make signoff BUILD=build/flow_g` on a clean clone of fbe26c2, with the build cache whose stamps matched every
-stage, gave SIGNOFF OPEN for both levels with the project's own scripts passing (signoff-h,
-`runs/signoff-h.rst`); the release runs fail on the same two items.
+**Release 1.0 is commit 2d16241.** `make signoff BUILD=build/flow_g` on a clean clone of it, with the build
+cache whose stamps matched every stage, gave SIGNOFF PASS for both levels with the project's own scripts
+passing (make exit 0), and `signoff run --release` gives SIGNOFF PASS for both levels. Release 1.0 rests on
+the build cache: no single make has rebuilt both levels from synthesis on an empty build folder.
 
 The RTL is frozen (commit 41f4f77) with one change since, a register stage in the issue queue's duplicate
-compare. A0 is route-g's placement and tree, routed clean in 9 passes, repaired on its extraction and routed
-again from the guides (postroute-g), and then closed by threshold swaps that keep every wire (close-g): 15
-swaps took setup from -42.0 to +5.2 ps, 2 took hold at FF from -0.5 to +1.0 ps. B0 is the ECO on that
-database (slew to 240 ps, hold at 10 ps uncertainty), routed again from the guides and closed by the same
-stage with its clock tree and registers kept.
+compare. A0 is route-g's placement and tree, routed clean in 9 passes, repaired on its extraction with slew
+held 20% under the limit and detoured nets repaired on their own wire ratio, routed again from the guides
+(postroute-h), and then closed by threshold swaps that keep every wire (close-h): 18 swaps took setup from
+-35.5 to +5.4 ps, 6 took hold at FF from -3.2 to +1.2 ps. B0 is the ECO on that database (slew to 240 ps, hold
+at 10 ps uncertainty with an 8 ps margin), routed again from the guides and closed by the same stage with its
+clock tree and registers kept.
 
 ## Targets and results
 
 Figures are from the run named, built by make with the scripts of the commit named, in `build/flow_g` (A0)
-and `build/flow_g_b0` (B0): route-g and postroute-g with 7ec4ffc, close-g with 91712c0, and eco-b0-g with the
-ECO stage of 91712c0 and the close stage of 19d57a5. signoff-f judged close-g's `final.odb`, signoff-g B0's.
-The close stage of 9391854 (the same procedures, rewritten) rebuilds both final databases byte for byte.
-Sign-off report excerpts of the two open items are in `runs/signoff-fg-excerpts.txt`.
-Figures that rest on the SRAMs' typical-only timing views (every timing figure, power) are estimates in that
-respect.
+and `build/flow_g_b0` (B0): route-g with 7ec4ffc, postroute-h, close-h and eco-b0-h with 5b068e9. signoff-i
+judged close-h's `final.odb` (A0) and eco-b0-h's (B0); its figures are recorded in `runs/signoff.csv`
+(2d16241). Sign-off report excerpts of both levels are in `runs/signoff-i-excerpts.txt`. Figures that rest on
+the SRAMs' typical-only timing views (every timing figure, power) are estimates in that respect.
 
 | target | specification | A0 result | B0 result | run and commit |
 |---|---|---|---|---|
-| outline | 4:1 die, 34,400 to 34,900 um2 | die 371.520 x 92.880 um (4.000:1, 34,507 um2), core 367.200 x 88.560 um | same | signoff-f, 91712c0; signoff-g, 19d57a5 |
+| outline | 4:1 die, 34,400 to 34,900 um2 | die 371.520 x 92.880 um (4.000:1, 34,507 um2), core 367.200 x 88.560 um | same | signoff-i, 5b068e9 |
 | core clock, global route | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | -2.1 ps, TNS -11.7 ps, with a 20 ps margin asked | -- | route-g, 7ec4ffc |
-| core clock, routed and extracted | the same | +5.2 ps at SS, +150.4 ps at TT, +199.2 ps at FF (close-g); -42.0 ps before the close stage (postroute-g) | +9.5 ps at SS, +144.7 ps at TT, +193.9 ps at FF | signoff-f, 91712c0; signoff-g, 19d57a5 |
-| hold | 5 ps uncertainty (B0 10 ps), SS and FF | +6.3 ps at SS, +7.3 ps at TT, +1.0 ps at FF | +8.8 ps at SS, +5.5 ps at TT, -0.011 ps at FF on 1 endpoint (open) | signoff-f, 91712c0; signoff-g, 19d57a5 |
-| data slew | 300 ps (B0 240 ps) | 2 pins over at SS, 306.9 ps (open) | 0 pins over 240 ps, worst 234.3 ps (FF) | signoff-f, 91712c0; signoff-g, 19d57a5 |
-| training and request throughput | 1 event and 2 requests a cycle | 1.000 and 2.000 | RTL unchanged | bench `test=workload`, d391d86; again in signoff-f and -g |
+| core clock, routed and extracted | the same | +5.4 ps at SS, +143.8 ps at TT, +193.9 ps at FF (close-h); -35.5 ps before the close stage (postroute-h) | +8.7 ps at SS, +150.0 ps at TT, +199.3 ps at FF | signoff-i, 5b068e9 |
+| hold | 5 ps uncertainty (B0 10 ps), SS and FF | +1.9 ps at SS, +4.1 ps at TT, +1.2 ps at FF | +8.7 ps at SS, +5.7 ps at TT, +0.6 ps at FF | signoff-i, 5b068e9 |
+| data slew | 300 ps (B0 240 ps) | 0 pins over, worst 280.6 ps at SS | 0 pins over 240 ps, worst 232.0 ps at SS | signoff-i, 5b068e9 |
+| training and request throughput | 1 event and 2 requests a cycle | 1.000 and 2.000 | RTL unchanged | bench `test=workload`, d391d86; again in signoff-i |
 | trigger-hit latency | at most 9 cycles | 9 (8 before the compare stage) | RTL unchanged | bench `test=latency`, d391d86 |
-| cells | about 68,000 placed (first estimate 50,000; ceiling 100,000) | 64,629 synthesized, 68,285 routed | 69,125 | final reports of close-g (91712c0) and eco-b0-g (19d57a5) |
-| macros | 16, 7,906 um2 | 16, 7,906 um2 | same | signoff-f, 91712c0 |
-| utilization | 52% at the start | 51.7% at the floorplan (frozen netlist), 55.6% routed | 56.1% | route-g, 7ec4ffc; eco-b0-g, 19d57a5 |
-| register skew, port skew | 60 ps placed target; port 58.8 ps | 87.5 ps and 26.8 ps at SS | 88.2 ps and 26.5 ps (frozen tree) | signoff-f, 91712c0; signoff-g, 19d57a5 |
-| clock slew | 60 ps at TT at register pins (sign-off); 120 ps at every clock pin (own) | worst 39.5 ps at TT, 0 pins over; own check passes, worst 118.1 ps at SS (a read gate on `clkbuf_leaf_30_core_clk`) | worst 35.9 ps at TT; own check as listed below | signoff-f and own checks, 91712c0; signoff-g and own checks, 19d57a5 |
-| hold buffers | under 10% of cell area (B0) | 1,913, 1.39% of cell area (own script) | 2,076 (163 from the ECO), 1.49% (own script) | close-g (91712c0) and eco-b0-g (19d57a5), own scripts |
-| instances touched (B0) | at most 3% | -- | 886 of 73,526 (1.21%): 840 added, 46 resized (own script) | eco-b0-g, 19d57a5, own script |
+| cells | about 68,000 placed (first estimate 50,000; ceiling 100,000) | 64,629 synthesized, 68,416 routed | 69,582 | final reports of close-h and eco-b0-h, 5b068e9 |
+| macros | 16, 7,906 um2 | 16, 7,906 um2 | same | signoff-i, 5b068e9 |
+| utilization | 52% at the start | 51.7% at the floorplan (frozen netlist), 55.7% routed | 56.3% | route-g, 7ec4ffc; close-h and eco-b0-h, 5b068e9 |
+| register skew, port skew | 60 ps placed target; port 58.8 ps | 87.1 ps and 26.0 ps at SS | 87.4 ps and 25.8 ps (frozen tree) | signoff-i, 5b068e9 |
+| clock slew | 60 ps at TT at register pins (sign-off); 120 ps at every clock pin (own) | worst 41.3 ps at TT, 0 pins over; own check passes, worst 118.3 ps at SS (a read gate on `clkbuf_leaf_30_core_clk`) | worst 35.6 ps at TT; own check passes, worst 117.1 ps at SS | signoff-i and own checks, 5b068e9 |
+| hold buffers | under 10% of cell area (B0) | 1,919, 1.39% of cell area (own script) | 2,357 (438 from the ECO), 1.68% (own script) | close-h and eco-b0-h, 5b068e9, own scripts |
+| instances touched (B0) | at most 3% | -- | 1,191 of 73,657 (1.62%): 1,166 added, 25 resized (own script) | eco-b0-h, 5b068e9, own script |
 | global-route overflow and bands | 0, bands under 0.75 of nominal | 0, worst band 0.64 | -- | route-g, 7ec4ffc |
-| routing, DRC, LVS | clean | 0 router markers after 10 passes; routing, DRC deck and LVS pass (0 shorts, 0 opens) | 0 markers after 13 passes; routing, DRC deck and LVS pass | signoff-f, 91712c0; signoff-g, 19d57a5 |
-| line and branch coverage | 90% each | 99.77% and 98.82% | RTL unchanged | function run, d391d86; again in signoff-f and -g |
+| routing, DRC, LVS | clean | 0 router markers after 9 passes; routing, DRC deck and LVS pass (0 shorts, 0 opens) | 0 markers after 22 passes; routing, DRC deck and LVS pass | signoff-i, 5b068e9 |
+| line and branch coverage | 90% each | 99.77% and 98.82% | RTL unchanged | function run, d391d86; again in signoff-i |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor is equivalent), 20 of 20 | RTL unchanged | function run, d391d86 |
-| SLVT share | at most 35% | 1.2% (own script) | 1.2% (own script) | close-g (91712c0) and eco-b0-g (19d57a5), own script |
-| power, static IR drop | estimate; 3% per rail | 85.2 mW at TT; 2.17% VDD, 1.96% VSS | 85.25 mW; 2.17% VDD, 1.96% VSS | signoff-f, 91712c0; signoff-g, 19d57a5 |
-| hand-off views | GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC | built (`make views_a0`), every model read back | built (`make views_b0`), every model read back | close-g (91712c0) and eco-b0-g (19d57a5) |
+| SLVT share | at most 35% | 1.2% (own script) | 1.2% (own script) | close-h and eco-b0-h, 5b068e9, own script |
+| power, static IR drop | estimate; 3% per rail | 85.19 mW at TT; 2.17% VDD, 1.96% VSS | 85.32 mW; 2.17% VDD, 1.96% VSS | signoff-i, 5b068e9 |
+| hand-off views | GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC | built (`make views_a0`), every model read back | built (`make views_b0`), every model read back | close-h and eco-b0-h, 5b068e9 |
 
 ## What is closed and what is open
 
@@ -81,31 +81,33 @@ Closed:
   the global-route stage with calibrated estimates and margins (route-g, routed clean in 9 passes), and the
   close stage, which ends A0 and B0 with threshold swaps on the route's own extraction (its figures equal
   sign-off's to the tenth of a ps);
-- A0 (close-g, signoff-f): setup and hold at every corner and mode, the clocks, routing, the DRC deck, LVS,
-  IR drop, the outline goals, gate-level simulation, equivalence and the structural checks; its figures are
-  recorded in `runs/signoff.csv`;
-- B0 (eco-b0-g, signoff-g): the ECO stage and its close stage, setup, data slew at 240 ps, the frozen table
-  against A0, the clocks, routing, DRC, LVS and the rest; instances touched and hold-buffer share by own
-  scripts; its figures are recorded in `runs/signoff.csv`;
+- A0 (close-h, signoff-i): SIGNOFF PASS, with setup and hold at every corner and mode, data slew, the
+  clocks, routing, the DRC deck, LVS, IR drop, the outline goals, gate-level simulation, equivalence and the
+  structural checks; its figures are recorded in `runs/signoff.csv`;
+- B0 (eco-b0-h, signoff-i): SIGNOFF PASS, with the ECO stage and its close stage, setup, hold at the 10 ps
+  uncertainty, data slew at 240 ps, the frozen table against A0 (0 changes), the clocks, routing, DRC, LVS
+  and the rest; instances touched and hold-buffer share by own scripts; its figures are recorded in
+  `runs/signoff.csv`;
 - the hand-off views of both levels.
 
-Open (`signoff/pending` has each with its figure and cause):
+Open, and weaknesses that are known:
 
-- A0's data slew on net `_005401_` (2 pins, 306.9 ps). The net is detoured (37.0 fF, 2.3 times its Steiner
-  estimate) and its driver is the kit's strongest scan flop, already SLVT; only a buffer, and so a route,
-  mends it. The post-route stage does not yet use the B0 ECO's detoured-net repair, which mends this net in
-  B0;
-- B0's hold at FF, -0.011 ps on one SRAM data pin. The route from the guides moved it from +5.0 to -0.35 ps;
-  its data path is LVT and its capture clock is the frozen SRAM chain, so swaps of the path's other loads
-  were all that was left. The kit's RVT cells are not in the flow;
+- both levels pass with little room: hold at FF is +1.2 ps on A0 (`hit_region[20]` into the replay unit's
+  `entry_first_data[122]`) and +0.6 ps on B0 (into an SRAM data input), and setup at SS is +5.4 and +8.7 ps. The close stage's targets are +3 ps of
+  setup and +1 ps of hold, and B0's worst hold endpoint (the bank-1 way-0 pattern macro's `wd_in[4]`) had no
+  swap left that helped, so B0's +0.6 ps is under that target;
 - one leaf buffer (`clkbuf_leaf_30_core_clk`) carries the heads of all six bank-1 SRAM clock chains and two
-  read gates over 65 x 30 um (124.4 ps at the far gate's clock pin at SS before the post-route stage); the
-  SRAM chains need a branch of their own, not yet written;
+  read gates over 65 x 30 um (118.3 ps at the far gate's clock pin at SS, own check, against 120 ps); the
+  SRAM chains need a branch of their own, not yet written, and B0's worst hold endpoint is captured through
+  that chain;
 - every repair after routing is followed by a route from the guides, since the router could not route this
-  block's finished database incrementally, and that route moves the parasitics (52.7 ps on postroute-g's
-  worst path, 5.4 ps of hold on B0's worst);
-- release 1.0, which needs both levels to pass;
-- no single `make signoff` has rebuilt both levels from synthesis on an empty build folder: signoff-h
+  block's finished database incrementally, and that route moves the parasitics (46.2 ps of setup on
+  postroute-h's worst path between the repair's estimate and the new route); B0's route took 22 passes and
+  2 h 17 min, its last 12 passes on one spot of the central zone;
+- the close stage's setup swaps keep hold at or above the lower of its floor and the worst hold before the
+  swap, so when hold is already under its floor, a setup swap may take another endpoint down to that worst
+  figure; the hold swaps that follow then see it;
+- no single `make signoff` has rebuilt both levels from synthesis on an empty build folder: signoff-i's make
   reused the stages whose stamps matched, and the stages were rebuilt and compared piecewise (postroute-f,
   CI's placement against route-g).
 
