@@ -107,6 +107,13 @@ Open, and weaknesses that are known:
 - the close stage's setup swaps keep hold at or above the lower of its floor and the worst hold before the
   swap, so when hold is already under its floor, a setup swap may take another endpoint down to that worst
   figure; the hold swaps that follow then see it;
+- the detoured-net repair (`repair_detoured_nets` in `flow/reroute.tcl`) logs a net that it cannot change and
+  goes on, where the ECO's earlier copy stopped; a net left over the constraint's own limit is then caught
+  only by the stage's slew report and by sign-off (none was, on postroute-h and eco-b0-h). The slew repair
+  sequence (freeing SLVT and `scan_en`, `repair_design`, the detoured-net repair) is written out twice in
+  each of `flow/postroute.tcl` and `flow/eco_b0.tcl`, and the data slew limit stands in the SDC, in the
+  Makefile (close stage) and in each of those scripts; sharing them changes both stages' stamps and so costs
+  an A0 and a B0 route;
 - no single `make signoff` has rebuilt both levels from synthesis on an empty build folder: signoff-i's make
   reused the stages whose stamps matched, and the stages were rebuilt and compared piecewise (postroute-f,
   CI's placement against route-g).
