@@ -18,6 +18,8 @@ export BUILD SDC_DIR NUM_THREADS DESIGN_JSON REGION_ENTRIES ROUTE_END_ITER SKIP_
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
+# Wall time and peak resident memory of each step, appended to its build folder's logs/stage_times.txt.
+timed = /usr/bin/time -a -o $(1)/logs/stage_times.txt -f '$(2) %e s %M kB'
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILES := $(wildcard flow/*.sdc)
 
@@ -37,38 +39,38 @@ endef
 $(BUILD)/synth.inputs: FORCE
 	$(call stamp,flow/synth.tcl flow/platform.tcl $(DESIGN_JSON) $(RTL_FILES),REGION_ENTRIES=$(REGION_ENTRIES))
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
-	yosys -c flow/synth.tcl -l $(BUILD)/logs/synth.log > /dev/null
+	$(call timed,$(BUILD),synth) yosys -c flow/synth.tcl -l $(BUILD)/logs/synth.log > /dev/null
 	@grep -A3 '^cells:' $(BUILD)/reports/synth_cells.txt
 synth: $(BUILD)/synth.v
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
 	$(call stamp,$< flow/floorplan.tcl flow/common.tcl flow/platform.tcl flow/settings.tcl $(SDC_FILES))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
-	$(OPENROAD) flow/floorplan.tcl -log $(BUILD)/logs/floorplan.log
+	$(call timed,$(BUILD),floorplan) $(OPENROAD) flow/floorplan.tcl -log $(BUILD)/logs/floorplan.log
 floorplan: $(BUILD)/floorplan.odb
 
 $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl)
 $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
-	$(OPENROAD) flow/pdn.tcl -log $(BUILD)/logs/pdn.log
+	$(call timed,$(BUILD),pdn) $(OPENROAD) flow/pdn.tcl -log $(BUILD)/logs/pdn.log
 pdn: $(BUILD)/pdn.odb
 
 $(BUILD)/scan.inputs: $(BUILD)/pdn.odb FORCE
 	$(call stamp,$< flow/scan.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl)
 $(BUILD)/scan.odb: $(BUILD)/scan.inputs
-	$(OPENROAD) flow/scan.tcl -log $(BUILD)/logs/scan.log
+	$(call timed,$(BUILD),scan) $(OPENROAD) flow/scan.tcl -log $(BUILD)/logs/scan.log
 scan: $(BUILD)/scan.odb
 
 $(BUILD)/place.inputs: $(BUILD)/scan.odb FORCE
 	$(call stamp,$< flow/place.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
 $(BUILD)/place.odb: $(BUILD)/place.inputs
-	$(OPENROAD) flow/place.tcl -log $(BUILD)/logs/place.log
+	$(call timed,$(BUILD),place) $(OPENROAD) flow/place.tcl -log $(BUILD)/logs/place.log
 place: $(BUILD)/place.odb
 
 $(BUILD)/report_place.inputs: $(BUILD)/place.odb FORCE
 	$(call stamp,$< flow/report_place.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl flow/picture.tcl flow/picture.py $(SDC_FILES))
 $(BUILD)/reports/place_timing.rpt: $(BUILD)/report_place.inputs
-	$(OPENROAD) flow/report_place.tcl -log $(BUILD)/logs/report_place.log
+	$(call timed,$(BUILD),report_place) $(OPENROAD) flow/report_place.tcl -log $(BUILD)/logs/report_place.log
 	$(OPENROAD) flow/picture.tcl -log $(BUILD)/logs/picture.log > /dev/null
 	$${PYTHON_EXE:-python3} flow/picture.py
 report_place: $(BUILD)/reports/place_timing.rpt
@@ -76,69 +78,69 @@ report_place: $(BUILD)/reports/place_timing.rpt
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
-	$(OPENROAD) flow/cts.tcl -log $(BUILD)/logs/cts.log
+	$(call timed,$(BUILD),cts) $(OPENROAD) flow/cts.tcl -log $(BUILD)/logs/cts.log
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/stitch.inputs: $(BUILD)/cts.odb FORCE
 	$(call stamp,$< flow/scan_stitch.tcl)
 $(BUILD)/stitch.odb: $(BUILD)/stitch.inputs
-	$(OPENROAD) flow/scan_stitch.tcl -log $(BUILD)/logs/stitch.log
+	$(call timed,$(BUILD),stitch) $(OPENROAD) flow/scan_stitch.tcl -log $(BUILD)/logs/stitch.log
 stitch: $(BUILD)/stitch.odb
 
 $(BUILD)/hold.inputs: $(BUILD)/stitch.odb FORCE
 	$(call stamp,$< flow/hold.tcl flow/shift_hold.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
 $(BUILD)/hold.odb: $(BUILD)/hold.inputs
-	$(OPENROAD) flow/hold.tcl -log $(BUILD)/logs/hold.log
-	$(OPENROAD) flow/shift_hold.tcl -log $(BUILD)/logs/shift_hold.log
+	$(call timed,$(BUILD),hold) $(OPENROAD) flow/hold.tcl -log $(BUILD)/logs/hold.log
+	$(call timed,$(BUILD),shift_hold) $(OPENROAD) flow/shift_hold.tcl -log $(BUILD)/logs/shift_hold.log
 hold: $(BUILD)/hold.odb
 
 $(BUILD)/grt.inputs: $(BUILD)/hold.odb FORCE
 	$(call stamp,$< flow/grt.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
 $(BUILD)/grt.odb: $(BUILD)/grt.inputs
-	$(OPENROAD) flow/grt.tcl -log $(BUILD)/logs/grt.log
+	$(call timed,$(BUILD),grt) $(OPENROAD) flow/grt.tcl -log $(BUILD)/logs/grt.log
 grt: $(BUILD)/grt.odb
 
 # Detailed routing starts only on a global route without a crowded band.
 $(BUILD)/route.inputs: $(BUILD)/grt.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl scripts/congestion_bands.tcl)
 $(BUILD)/route.odb: $(BUILD)/route.inputs
-	CHECK_DB=$(BUILD)/grt.odb $(OPENROAD) scripts/congestion_bands.tcl -log $(BUILD)/logs/congestion_bands.log
-	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl -log $(BUILD)/logs/route.log
+	CHECK_DB=$(BUILD)/grt.odb $(call timed,$(BUILD),congestion_bands) $(OPENROAD) scripts/congestion_bands.tcl -log $(BUILD)/logs/congestion_bands.log
+	NUM_THREADS=$(ROUTE_THREADS) $(call timed,$(BUILD),route) $(OPENROAD) flow/route.tcl -log $(BUILD)/logs/route.log
 route: $(BUILD)/route.odb
 
 # Repair on the extracted parasitics of the routed database and a route from the guides; no fill yet.
 $(BUILD)/postroute.inputs: $(BUILD)/route.odb FORCE
 	$(call stamp,$< $(BUILD)/route.spef flow/postroute.tcl flow/reroute.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES),ROUTE_END_ITER=$(ROUTE_END_ITER) SKIP_DETAILED_ROUTE=$(SKIP_DETAILED_ROUTE))
 $(BUILD)/postroute.odb: $(BUILD)/postroute.inputs
-	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/postroute.tcl -log $(BUILD)/logs/postroute.log
+	NUM_THREADS=$(ROUTE_THREADS) $(call timed,$(BUILD),postroute) $(OPENROAD) flow/postroute.tcl -log $(BUILD)/logs/postroute.log
 postroute: $(BUILD)/postroute.odb
 
 # Threshold swaps on the routed database's own extraction for the last misses, then fill and the final views.
 $(BUILD)/close.inputs: $(BUILD)/postroute.odb FORCE
 	$(call stamp,$< flow/close.tcl flow/extract.tcl flow/vt_swap.tcl flow/reroute.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
 $(BUILD)/final.odb: $(BUILD)/close.inputs
-	CLOSE_DB=postroute $(OPENROAD) flow/extract.tcl -log $(BUILD)/logs/extract_postroute.log
-	CLOSE_DB=postroute CLOSE_CLOCK_SWAPS=1 CLOSE_SLEW_LIMIT=300 $(OPENROAD) flow/close.tcl -log $(BUILD)/logs/close.log
+	CLOSE_DB=postroute $(call timed,$(BUILD),extract_postroute) $(OPENROAD) flow/extract.tcl -log $(BUILD)/logs/extract_postroute.log
+	CLOSE_DB=postroute CLOSE_CLOCK_SWAPS=1 $(call timed,$(BUILD),close) $(OPENROAD) flow/close.tcl -log $(BUILD)/logs/close.log
 close: $(BUILD)/final.odb
 
 $(BUILD)/report_final.inputs: $(BUILD)/final.odb FORCE
 	$(call stamp,$< flow/report_final.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
 $(BUILD)/reports/final_summary.txt: $(BUILD)/report_final.inputs
-	$(OPENROAD) flow/report_final.tcl -log $(BUILD)/logs/report_final.log
+	$(call timed,$(BUILD),report_final) $(OPENROAD) flow/report_final.tcl -log $(BUILD)/logs/report_final.log
 report_final: $(BUILD)/reports/final_summary.txt
 
 $(BUILD)/gds.inputs: $(BUILD)/final.odb FORCE
 	$(call stamp,$< flow/gds.tcl flow/gds.py flow/layout_picture.py flow/platform.tcl)
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
-	tclsh flow/gds.tcl 2>&1 | tee $(BUILD)/logs/gds.log
+	$(call timed,$(BUILD),gds) tclsh flow/gds.tcl 2>&1 | tee $(BUILD)/logs/gds.log
 	$${PYTHON_EXE:-python3} flow/layout_picture.py
 gds: $(BUILD)/final.gds
 
 # Whole sign-off runs on the A0 and B0 databases and GDS that this checkout builds, each with its own checks.
 # Every run and check goes ahead, and the target fails at the end if any of them failed.
 signoff: $(BUILD)/final.gds $(BUILD)/reports/final_summary.txt $(B0_BUILD)/final.gds $(B0_BUILD)/reports/final_summary.txt
-	signoff run signoff/veery_pf.toml -D flow=$(notdir $(BUILD)) --out build/signoff/veery_pf || true
-	signoff run signoff/veery_pf_b0.toml -D flow=$(notdir $(BUILD)) -D b0=$(notdir $(B0_BUILD)) --out build/signoff/veery_pf_b0 || true
+	$(call timed,$(BUILD),signoff) signoff run signoff/veery_pf.toml -D flow=$(notdir $(BUILD)) --out build/signoff/veery_pf || true
+	$(call timed,$(B0_BUILD),signoff) signoff run signoff/veery_pf_b0.toml -D flow=$(notdir $(BUILD)) -D b0=$(notdir $(B0_BUILD)) --out build/signoff/veery_pf_b0 || true
 	failed=""; \
 	$(MAKE) own_checks || failed="$$failed own_checks"; \
 	$(MAKE) own_checks_b0 || failed="$$failed own_checks_b0"; \
@@ -188,23 +190,23 @@ $(B0_BUILD)/eco_b0.inputs: $(BUILD)/final.odb $(BUILD)/reports/final_summary.txt
 	$(call stamp,$< flow/report_final.tcl flow/eco_b0.tcl flow/reroute.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(B0_SDC)/*.sdc,ROUTE_END_ITER=$(ROUTE_END_ITER) SKIP_DETAILED_ROUTE=$(SKIP_DETAILED_ROUTE))
 $(B0_BUILD)/eco_b0.odb: $(B0_BUILD)/eco_b0.inputs
 	BUILD=$(B0_BUILD) A0_BUILD=$(BUILD) SDC_DIR=$(B0_SDC) NUM_THREADS=$(ROUTE_THREADS) \
-	    $(OPENROAD) flow/eco_b0.tcl -log $(B0_BUILD)/logs/eco_b0.log
+	    $(call timed,$(B0_BUILD),eco_b0) $(OPENROAD) flow/eco_b0.tcl -log $(B0_BUILD)/logs/eco_b0.log
 
 # B0's last misses are closed as A0's are, with its clock tree and registers kept.
 $(B0_BUILD)/close.inputs: $(B0_BUILD)/eco_b0.odb FORCE
 	$(call stamp,$< flow/close.tcl flow/extract.tcl flow/vt_swap.tcl flow/b0_touched.py flow/reroute.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(B0_SDC)/*.sdc)
 $(B0_BUILD)/final.odb: $(B0_BUILD)/close.inputs
-	BUILD=$(B0_BUILD) CLOSE_DB=eco_b0 $(OPENROAD) flow/extract.tcl -log $(B0_BUILD)/logs/extract_eco_b0.log
-	BUILD=$(B0_BUILD) SDC_DIR=$(B0_SDC) CLOSE_DB=eco_b0 CLOSE_CLOCK_SWAPS=0 CLOSE_SLEW_LIMIT=240 \
-	    $(OPENROAD) flow/close.tcl -log $(B0_BUILD)/logs/close.log
+	BUILD=$(B0_BUILD) CLOSE_DB=eco_b0 $(call timed,$(B0_BUILD),extract_eco_b0) $(OPENROAD) flow/extract.tcl -log $(B0_BUILD)/logs/extract_eco_b0.log
+	BUILD=$(B0_BUILD) SDC_DIR=$(B0_SDC) CLOSE_DB=eco_b0 CLOSE_CLOCK_SWAPS=0 \
+	    $(call timed,$(B0_BUILD),close) $(OPENROAD) flow/close.tcl -log $(B0_BUILD)/logs/close.log
 	python3 flow/b0_touched.py $(B0_BUILD)/reports
 eco_b0: $(B0_BUILD)/final.odb
 
 $(B0_BUILD)/reports/final_summary.txt: $(B0_BUILD)/final.odb
-	BUILD=$(B0_BUILD) SDC_DIR=$(B0_SDC) $(OPENROAD) flow/report_final.tcl -log $(B0_BUILD)/logs/report_final.log
+	BUILD=$(B0_BUILD) SDC_DIR=$(B0_SDC) $(call timed,$(B0_BUILD),report_final) $(OPENROAD) flow/report_final.tcl -log $(B0_BUILD)/logs/report_final.log
 
 $(B0_BUILD)/final.gds: $(B0_BUILD)/final.odb flow/gds.tcl flow/gds.py flow/layout_picture.py flow/platform.tcl
-	BUILD=$(B0_BUILD) tclsh flow/gds.tcl 2>&1 | tee $(B0_BUILD)/logs/gds.log
+	BUILD=$(B0_BUILD) $(call timed,$(B0_BUILD),gds) tclsh flow/gds.tcl 2>&1 | tee $(B0_BUILD)/logs/gds.log
 	BUILD=$(B0_BUILD) $${PYTHON_EXE:-python3} flow/layout_picture.py
 eco_b0_gds: $(B0_BUILD)/final.gds
 
@@ -219,6 +221,13 @@ own_checks_b0:
 	python3 scripts/xstate_sim.py $(B0_BUILD)/final.v || failed="$$failed xstate_netlist"; \
 	python3 scripts/scan_shift_sim.py $(B0_BUILD)/final.v --chains $(BUILD)/scan_chains.json || failed="$$failed scan_shift"; \
 	python3 scripts/vt_share.py $(B0_BUILD)/final.odb || failed="$$failed vt_share"; \
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=build/signoff/veery_pf/parasitics/SS.spef OUT=$(B0_BUILD)/reports/clock_latency_a0.txt \
+	    $(OPENROAD) scripts/clock_latency_diff.tcl || failed="$$failed clock_latency_a0"; \
+	CHECK_DB=$(B0_BUILD)/final.odb CHECK_SPEF=build/signoff/veery_pf_b0/parasitics/SS.spef OUT=$(B0_BUILD)/reports/clock_latency_b0.txt \
+	    $(OPENROAD) scripts/clock_latency_diff.tcl || failed="$$failed clock_latency_b0"; \
+	python3 scripts/compare_wires.py $(BUILD)/final.def $(B0_BUILD)/final.def --report $(B0_BUILD)/reports/compare_wires.txt \
+	    --latency $(B0_BUILD)/reports/clock_latency_a0.txt $(B0_BUILD)/reports/clock_latency_b0.txt \
+	    || failed="$$failed compare_wires"; \
 	if [ -z "$(B0_SIGNOFF_SPEF)" ]; then \
 	    echo "own_checks_b0: no extracted SPEF under build/signoff/veery_pf_b0/parasitics"; \
 	    failed="$$failed clock_slew clock_figures"; \

@@ -10,7 +10,6 @@ set lap_start [clock seconds]
 # tree and registers, so only data-path cells change flavour there.
 set stage $::env(CLOSE_DB)
 set clock_swaps $::env(CLOSE_CLOCK_SWAPS)   ;# 1: clock buffers and registers may change flavour (A0 only)
-set slew_limit $::env(CLOSE_SLEW_LIMIT)     ;# ps, the data slew limit of the constraints
 
 # TARGETS
 # The flow's extraction gave sign-off's figures to the tenth of a ps on postroute-g (setup -42.0 ps, hold at
@@ -33,7 +32,7 @@ report_slew close_before
 lap close "reading the database and parasitics"
 
 set vt_allow_registers $clock_swaps
-set limit [expr {$slew_limit * (1 - $close_slew_margin / 100.0)}]
+set limit [expr {[data_slew_limit] * (1 - $close_slew_margin / 100.0)}]
 set setup_kept [vt_close_setup $close_setup_target $close_hold_target $close_max_swaps]
 set hold_kept [vt_close_hold $close_hold_target $close_setup_target $close_max_swaps $clock_swaps]
 set slew_kept [vt_close_slew $limit $close_setup_target $close_hold_target]

@@ -48,11 +48,12 @@ proc undo_misfits {cells_before} {
 # The resizer judges a net that it buffers on Steiner estimates, which run shorter than routed wires, so at a
 # 5% margin a twentieth of route-d's violations of 240 ps were left as they were. The ECO aims lower, and the
 # nets that still stand over the target are repaired on their own wire ratio (see DETOURED NETS in
-# flow/reroute.tcl). The route from the guides moves hold by a few ps, and the close stage can slow a path only
-# where it has an SLVT cell: on eco-b0-g, at a 5 ps margin, it moved one SRAM data input's hold by 5.4 ps and
-# left it at -0.011 ps at FF, on a path with no SLVT cell, so the margin is 8 ps.
-set slew_limit 240                      ;# ps, B0's data slew limit
-set eco_slew_margin 20                  ;# percent under B0's 240 ps data slew limit
+# flow/reroute.tcl). The route moves the hold of the paths whose nets it routes by a few ps, and the close stage
+# can slow a path only where it has an SLVT cell: on eco-b0-g, at a 5 ps margin, the route moved one SRAM data
+# input's hold by 5.4 ps and left it at -0.011 ps at FF, on a path with no SLVT cell, so the margin is 8 ps.
+# The resizer's hold-buffer count starts again from zero after each buffer that it backs out, so the cap below
+# binds only loosely; the share is counted afterwards by scripts/hold_buffer_share.py.
+set eco_slew_margin 20                  ;# percent under B0's data slew limit
 set eco_hold_margin 8                   ;# ps over B0's 10 ps hold uncertainty, at both corners
 set eco_hold_buffer_percent 2           ;# cap on hold buffers added, as a share of the cells; the ECO may touch 3%
 set eco_setup_endpoints 5               ;# percent of the failing endpoints, worst first
@@ -94,7 +95,7 @@ set pins_before [net_pins]
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # CLOCK TREE
 # Registers and clock gates must keep their masters, and dont_touch would also stop buffers in front of their
@@ -103,15 +104,8 @@ set clock_cells [concat $dont_use {SDF* DFF* ICG* DHL* DLL*}]
 set_dont_use $clock_cells
 
 # DATA SLEW
-# The B0 SDC limits data nets to 240 ps. Buffers stay LVT and scan_en is freed, as in the flow.
-set slvt [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $slvt
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_utilization 75
-repair_detoured_nets eco_b0 $slew_limit $eco_slew_margin
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_use $slvt
-set_dont_use $clock_cells
+set slew_limit [data_slew_limit]
+repair_slew eco_b0 $slew_limit $eco_slew_margin $clock_cells
 lap eco_b0 "slew repair"
 
 # HOLD AT FF AND SS
@@ -137,12 +131,9 @@ set reverted [undo_misfits $cells_before]
 
 # DATA SLEW AFTER HOLD
 # Hold buffers load their drivers, and undone resizes bring their slew back, so slew is repaired once more.
-set_dont_use [concat $clock_cells $slvt]
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_utilization 75
-repair_detoured_nets eco_b0 $slew_limit $eco_slew_margin
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_use [concat $clock_cells $slvt]
+set_dont_use $clock_cells
+repair_slew eco_b0 $slew_limit $eco_slew_margin $clock_cells
+unset_dont_use $clock_cells
 set_dont_use $dont_use
 incr reverted [undo_misfits $cells_before]
 puts "eco_b0: $reverted resized cells did not fit in place and got their A0 master back"
@@ -159,7 +150,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 release $locked
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_eco_b0.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_eco_b0.rpt
 lap eco_b0 "legalization and incremental global route"
 
 report_stage eco_b0
@@ -190,13 +181,12 @@ puts [format "eco_b0: %d of %d instances touched (%.2f%%): %d added, %d resized,
     [dict size $changed] [dict size $cells_before] $share \
     [dict get $counts added] [dict get $counts resized] [dict get $counts moved]]
 
-# REROUTE
-# As in the post-route stage, the router cannot route A0's finished database incrementally (see
-# destroy_all_wires), so every signal wire is removed and B0 is routed from the incremental global route's
-# guides. Wires are not frozen; cells, pins, the clock tree and the netlist logic are.
+# INCREMENTAL ROUTE
+# B0 keeps A0's wires on every clock net and on every net whose cells the ECO left alone (see CLOCK WIRES in
+# flow/reroute.tcl).
 set dirty [dirty_nets $pins_before [net_pins] $changed]
-puts "eco_b0: [llength $dirty] nets changed; wires of [destroy_all_wires] nets removed for a route from the guides"
-route_detailed eco_b0
+puts "eco_b0: [llength $dirty] nets changed"
+route_incremental eco_b0
 lap eco_b0 "detailed route"
 save eco_b0
 

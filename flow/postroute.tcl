@@ -9,7 +9,6 @@ set_dont_use $dont_use
 
 # REPAIR BOUNDS
 # Repairs on the routed database run on extracted parasitics, so the margins are smaller than before routing.
-set postroute_slew_limit 300            ;# ps, the data slew limit of the constraints
 set postroute_slew_margin 20            ;# percent under the slew and capacitance limits; at 10 the route from the
                                         ;# guides took postroute-g's nets from under the target to 319.8 ps, and
                                         ;# B0's ECO at 20 left none over its own limit
@@ -59,11 +58,13 @@ set cells_before [cell_states]
 set pins_before [net_pins]
 
 # The incremental global route is opened before any change, so it sees every net that the repair touches.
-# It holds back the same share of each layer's tracks as the stage that made the guides (grt.tcl).
+# It holds back the same share of each layer's tracks as the stage that made the guides (grt.tcl). Without
+# -allow_congestion an overflow at its end would remove the wires of every net through the crowded gcells,
+# clock nets too.
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # CLOCK PIN SLEW
 # Sign-off allows 60 ps at TT on register clock pins. On route-f the ten pins over it hang on one BUFx24 that
@@ -74,17 +75,10 @@ puts "postroute: [llength $clock_moved] clock leaf buffers moved"
 lap postroute "clock leaves"
 
 # DESIGN REPAIR
-# As in the earlier stages, buffers stay LVT and scan_en is freed so that its tree is repaired too. Nets that
-# the extraction shows over the target and a Steiner tree does not are repaired on their own wire ratio (see
-# DETOURED NETS in flow/reroute.tcl).
-set slvt [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $slvt
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin -max_utilization 75
-repair_detoured_nets postroute $postroute_slew_limit $postroute_slew_margin
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_use $slvt
-set_dont_use $dont_use
+# Nets that the extraction shows over the target and a Steiner tree does not are repaired on their own wire
+# ratio (see DETOURED NETS in flow/reroute.tcl).
+set slew_limit [data_slew_limit]
+repair_slew postroute $slew_limit $postroute_slew_margin $dont_use
 lap postroute "design repair"
 
 # SETUP AT SS
@@ -100,13 +94,7 @@ lap postroute "hold repair"
 
 # DESIGN REPAIR AFTER HOLD
 # Hold buffers load their drivers, so slew and capacitance are repaired once more.
-set_dont_use $slvt
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin -max_utilization 75
-repair_detoured_nets postroute $postroute_slew_limit $postroute_slew_margin
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_use $slvt
-set_dont_use $dont_use
+repair_slew postroute $slew_limit $postroute_slew_margin $dont_use
 lap postroute "second design repair"
 
 report_stage postroute
@@ -120,21 +108,21 @@ set locked [lock_unchanged [changed_cells $cells_before [cell_states]]]
 detailed_placement
 release $locked
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_postroute.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_postroute.rpt
 lap postroute "legalization and incremental global route"
 
-# REROUTE
-# The changed cells and nets are counted for the record; then every signal wire is removed and the router
-# works from the incremental global route's guides (see destroy_all_wires).
+# INCREMENTAL ROUTE
+# Only the nets without wires are routed, with every routed clock net held (see CLOCK WIRES in
+# flow/reroute.tcl).
 set cells_after [cell_states]
 set changed [changed_cells $cells_before $cells_after]
 set dirty [dirty_nets $pins_before [net_pins] $changed]
 set counts {added 0 resized 0 moved 0}
 dict for {name change} $changed { dict incr counts $change }
-puts [format "postroute: %d cells added, %d resized, %d moved, %d removed; %d nets changed; wires of %d nets removed for a route from the guides" \
+puts [format "postroute: %d cells added, %d resized, %d moved, %d removed; %d nets changed" \
     [dict get $counts added] [dict get $counts resized] [dict get $counts moved] \
-    [llength [removed_cells $cells_before $cells_after]] [llength $dirty] [destroy_all_wires]]
-route_detailed postroute
+    [llength [removed_cells $cells_before $cells_after]] [llength $dirty]]
+route_incremental postroute
 lap postroute "detailed route"
 save postroute
 

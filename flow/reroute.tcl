@@ -55,7 +55,7 @@ proc removed_cells {before after} {
 }
 
 # Nets whose wiring the changes touch: new nets, nets whose pins changed, and every net on a changed cell.
-# Since every wire is removed before the route (destroy_all_wires), this only counts them for the record.
+# The incremental global route finds the same nets itself, so this only counts them for the record.
 proc dirty_nets {pins_before pins_after changed} {
     set block [ord::get_db_block]
     set dirty {}
@@ -143,7 +143,8 @@ proc net_terms {net} {
     return [lsort $names]
 }
 
-# limit in ps, margin in percent under it; stage names the log lines.
+# limit in ps, margin in percent under it; stage names the log lines. A net that the resizer cannot change and
+# whose extracted slew is still over the limit itself stops the stage, since only sign-off would see it after.
 proc repair_detoured_nets {stage limit margin} {
     set text [read [set file [open $::platform_dir/setRC.tcl]]]
     close $file
@@ -151,14 +152,17 @@ proc repair_detoured_nets {stage limit margin} {
         error "setRC.tcl: no signal wire RC"
     }
     set target [expr {$limit * (1 - $margin / 100.0)}]
-    set names {}
+    set worst {}
     foreach pin [data_pins_over_slew $target] {
-        dict set names [get_full_name [get_nets -of_objects $pin]] 1
+        set name [get_full_name [get_nets -of_objects $pin]]
+        set slew [pin_slew $pin]
+        if {![dict exists $worst $name] || [dict get $worst $name] < $slew} { dict set worst $name $slew }
     }
     set pins_before [net_pins]
     set repaired 0
     set left {}
-    foreach name [dict keys $names] {
+    set over {}
+    dict for {name slew} $worst {
         set net [get_nets $name]
         set terms [net_terms $net]
         set extracted [wire_capacitance $net]
@@ -177,14 +181,14 @@ proc repair_detoured_nets {stage limit margin} {
         }
         set_wire_rc -signal -resistance $resistance -capacitance $capacitance
         if {[net_terms $net] eq $terms} {
-            # The stage's own slew report after the repair, and sign-off, show what such a net still gives.
             lappend left $name
-            puts [format "%s: %s wire %.1f fF extracted, left as it was at up to 3 times its wire RC" \
-                $stage $name $extracted]
+            puts [format "%s: %s at %.1f ps, wire %.1f fF extracted, left as it was at up to 3 times its wire RC" \
+                $stage $name $slew $extracted]
+            if {$slew > $limit} { lappend over $name }
             continue
         }
-        puts [format "%s: %s wire %.1f fF extracted, repaired at %.2f times the wire RC" \
-            $stage $name $extracted [expr {$scale * ($step - 0.25)}]]
+        puts [format "%s: %s at %.1f ps, wire %.1f fF extracted, repaired at %.2f times the wire RC" \
+            $stage $name $slew $extracted [expr {$scale * ($step - 0.25)}]]
         incr repaired
     }
     set changed 0
@@ -195,6 +199,36 @@ proc repair_detoured_nets {stage limit margin} {
     }
     puts [format "%s: %d nets over %.0f ps repaired again, %d left, %d nets estimated again" \
         $stage $repaired $target [llength $left] $changed]
+    if {[llength $over]} {
+        error "$stage: [llength $over] nets left over the $limit ps limit, first [lindex $over 0]"
+    }
+}
+
+# SLEW REPAIR
+# Buffers stay LVT, and scan_en is freed so that its tree is repaired although the func timing holds it at 0.
+# barred is the dont-use list that stands after the repair.
+proc repair_slew {stage limit margin barred} {
+    set slvt [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $slvt
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $margin -cap_margin $margin -max_utilization 75
+    repair_detoured_nets $stage $limit $margin
+    set_case_analysis 0 [get_ports scan_en]
+    unset_dont_use $slvt
+    set_dont_use $barred
+}
+
+# DATA SLEW LIMIT
+# The level's own limit on data nets, in ps, as its constraints set it on the design.
+proc data_slew_limit {} {
+    set sdc $::env(SDC_DIR)/veery_pf_common.sdc
+    set text [read [set file [open $sdc]]]
+    close $file
+    set limits [regexp -all -inline -line {^set_max_transition\s+(\S+)\s+\[current_design\]\s*$} $text]
+    if {[llength $limits] != 2 || ![string is double -strict [lindex $limits 1]]} {
+        error "$sdc: no single design-wide set_max_transition"
+    }
+    return [lindex $limits 1]
 }
 
 proc register_clock_pins {} {
@@ -309,48 +343,204 @@ proc release {locked} {
     }
 }
 
-# REROUTE
-# Every signal net's wires, for a route from the guides alone. On this block the router could not route a routed
-# database incrementally: on route-f after its post-route repair (111 nets changed) its first pass found 6,027
-# markers, 1,329 of them M1 and M2 spacing that it also reports on the unchanged database, it stopped twice
-# with DRT-1231 on cells that the repair had not touched, and each new attempt began with more markers
-# (6,027, 8,040, 10,006). A route from the guides converged on the same placement (route-f, 22 passes).
-proc destroy_all_wires {} {
-    set count 0
+# INCREMENTAL ROUTE
+# The incremental global route removes the wires of every net on a moved, resized or reconnected cell, and
+# new nets have none. These are the nets that the router routes; it keeps the wires of the others.
+proc unrouted_nets {} {
+    set nets {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr count
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend nets $net
     }
-    return $count
+    return $nets
 }
 
-# The router runs until it is clean or reaches its own last pass. ROUTE_END_ITER bounds it and
-# SKIP_DETAILED_ROUTE leaves it out, for trials only. Every wire is removed before it (destroy_all_wires), so
-# it routes from the guides as route.tcl does.
-proc route_detailed {stage} {
+# CLOCK WIRES
+# The router rewrites the wire of every net that is not fixed, and on the way it drops the taper that keeps a
+# clock net's non-default spacing off its pins. A copy of each routed clock net's wire is therefore kept in the
+# block, unattached, and put back after the route, once the net's shapes are found unchanged.
+proc wire_shapes {wire} {
+    set shapes {}
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set walk [odb::dbWirePathItr]
+    $walk begin $wire
+    while {[$walk getNextPath $path]} {
+        while {[$walk getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set name [$via getName]
+            } else {
+                set name [[$shape getTechLayer] getName]
+            }
+            set box [$shape getBox]
+            lappend shapes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+proc keep_clock_wires {} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        set copy [odb::dbWire_create $block]
+        $copy append [$net getWire]
+        lappend kept [list $net $copy [wire_shapes [$net getWire]]]
+    }
+    return $kept
+}
+
+proc restore_clock_wires {kept} {
+    set moved {}
+    foreach entry $kept {
+        lassign $entry net copy shapes
+        if {[$net getWire] eq "NULL" || [wire_shapes [$net getWire]] ne $shapes} {
+            lappend moved [$net getName]
+            odb::dbWire_destroy $copy
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        $copy attach $net
+    }
+    if {[llength $moved]} {
+        error "the router moved the wires of [llength $moved] clock nets, first [lindex $moved 0]"
+    }
+    return [llength $kept]
+}
+
+# Every net on a register or clock-gate clock pin must be a clock net, or keep_clock_wires would miss it.
+proc check_clock_nets {} {
+    set missing 0
+    foreach pin [register_clock_pins] {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getSigType] ne "CLOCK"} {
+            incr missing
+            if {$missing <= 5} { puts "clock nets: [$net getName] on [get_full_name $pin] is not a clock net" }
+        }
+    }
+    if {$missing} {
+        error "$missing register clock pins sit on nets that are not clock nets"
+    }
+}
+
+# ROUTE SETTINGS
+# Detailed routing runs with the settings of route.tcl. SKIP_DETAILED_ROUTE leaves it out, for trials only.
+proc skip_detailed_route {stage} {
     if {[info exists ::env(SKIP_DETAILED_ROUTE)] && $::env(SKIP_DETAILED_ROUTE) eq "1"} {
         puts "$stage: detailed route skipped (SKIP_DETAILED_ROUTE), so the changed nets have guides only"
-        return
+        return 1
     }
+    return 0
+}
+
+proc count_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    return [regexp -all -line {^\s*violation type:} [read [set file [open $report]]]]
+}
+
+# INCREMENTAL DETAILED ROUTE
+# A routed database read back gives the router markers that its own route did not have, among nets that no
+# repair touched: clock nets lose the taper of their non-default rule at the pins (see CLOCK WIRES). Its own
+# schedule rips up from its fourth pass on every routed net that a marker touches, clock nets included, and
+# then every net of a marked tile. The changed nets are therefore routed pass by pass in the router's
+# incremental mode, which rips up only nets that had no wires when it started, with the search-and-repair
+# costs of its own schedule. It stops once clean, or once the markers have not fallen for four passes.
+# Markers that are left must each lie between nets that the stage did not route; one on a routed net stops the
+# stage. ROUTE_END_ITER bounds the passes, for trials.
+proc route_changed_nets {stage routed} {
+    if {[skip_detailed_route $stage]} return
     set reports $::build/reports
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
-    set bound {}
-    if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
-        set bound [list -droute_end_iter $::env(ROUTE_END_ITER)]
-    }
-    detailed_route \
+    detailed_route -single_step_dr \
         -output_drc $reports/${stage}_drc.rpt \
         -output_maze $::build/logs/${stage}_maze.log \
-        -drc_report_iter_step 5 \
-        {*}$bound \
         -verbose 1
-    set markers 0
-    if {[file exists $reports/${stage}_drc.rpt]} {
-        set markers [regexp -all -line {^\s*violation type:} [read [open $reports/${stage}_drc.rpt]]]
+
+    set shape 8                         ;# the router's route shape cost
+    set marker 32                       ;# its marker cost
+    set incremental 3                   ;# ripup mode INCR of drt::step_dr
+    set passes [list \
+        [list 7 0 3 $shape 0 $shape 0.95 $incremental true] \
+        [list 7 -2 3 $shape $shape $shape 0.95 $incremental true] \
+        [list 7 -5 3 $shape $shape $shape 0.95 $incremental true]]
+    foreach cost {1 2 4} {
+        foreach offset {0 -1 -2 -3 -4 -5 -6} {
+            lappend passes [list 7 $offset 8 [expr {$cost * $shape}] $marker [expr {2 * $cost * $shape}] 0.95 \
+                $incremental false]
+        }
     }
-    puts "$stage: $markers DRC markers after detailed route"
+    if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+        set passes [lrange $passes 0 [expr {$::env(ROUTE_END_ITER) - 1}]]
+    }
+
+    set best -1
+    set stalled 0
+    set pass 0
+    foreach arguments $passes {
+        drt::step_dr {*}$arguments
+        set markers [drt::detailed_route_num_drvs]
+        puts "$stage: pass $pass, $markers markers"
+        incr pass
+        if {$markers == 0} break
+        if {$best < 0 || $markers < $best} {
+            set best $markers
+            set stalled 0
+        } elseif {[incr stalled] >= 4 && $pass > 3} {
+            break
+        }
+    }
+    drt::step_end
+
+    set report $reports/${stage}_drc.rpt
+    set markers [count_markers $report]
+    set on_routed 0
+    if {$markers} {
+        set text [read [set file [open $report]]]
+        close $file
+        foreach sources [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+                if {[dict exists $routed [string map {\\ {}} $name]]} {
+                    incr on_routed
+                    break
+                }
+            }
+        }
+    }
+    puts "$stage: $markers DRC markers after $pass passes, $on_routed of them on nets that this stage routed"
+    if {$on_routed} {
+        error "$stage: $on_routed router markers on the nets that it routed; see ${stage}_drc.rpt"
+    }
     check_antennas -report_file $reports/${stage}_antennas.rpt
+}
+
+# The changed nets, with every other wire kept.
+proc route_incremental {stage} {
+    check_clock_nets
+    set routed {}
+    set clock 0
+    foreach net [unrouted_nets] {
+        dict set routed [string map {\\ {}} [$net getName]] 1
+        if {[$net getSigType] eq "CLOCK"} { incr clock }
+    }
+    if {![dict size $routed]} {
+        puts "$stage: every net keeps its wires, nothing to route"
+        return
+    }
+    set kept [keep_clock_wires]
+    puts "$stage: [dict size $routed] nets to route, $clock of them clock nets; [llength $kept] routed clock nets kept"
+    route_changed_nets $stage $routed
+    restore_clock_wires $kept
+    set left [llength [unrouted_nets]]
+    if {$left && ![skip_detailed_route $stage]} {
+        error "$stage: $left nets have no wires after detailed route"
+    }
 }
 
 # ELECTRICAL SUMMARY

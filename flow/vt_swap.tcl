@@ -3,7 +3,7 @@
 # flavour on a routed database without a new route: the wires and their extracted parasitics stay as they are,
 # and the timing that these procedures see is the timing that sign-off extracts. They close the last setup,
 # hold and slew misses that a route leaves, where a repair that adds or resizes cells would need a new route
-# (see destroy_all_wires in flow/reroute.tcl).
+# (see INCREMENTAL ROUTE in flow/reroute.tcl).
 #
 # Each swap is tried and kept only if the figure that it serves gets better and no other class falls below its
 # floor; otherwise the cell gets its master back. Setup is judged at the slow corner, hold at both. The
