@@ -644,11 +644,20 @@ touched             An instance of B0 that A0 lacks (added), that has another ma
                     since the ECO removes them and places them again. An instance of A0 missing from B0
                     fails the count, because the ECO may not remove cells.
 share touched       Touched instances over all of A0's instances other than fillers (macros and taps count).
-hold buffer         An instance whose name is ``hold`` followed by digits, the name that ``repair_timing
-                    -hold`` gives each buffer it inserts (A0's are ``BUFx2_ASAP7_75t_L``). A0's and the
+hold buffer         An instance whose name is ``hold`` followed by digits and whose master is a buffer of
+                    the kit, the name that ``repair_timing -hold`` gives each buffer it inserts and keeps
+                    (A0's are ``BUFx2_ASAP7_75t_L``). No other step makes that name. The digits come from
+                    one counter that every inserted cell shares, so they number nothing. A0's and the
                     ECO's count together.
 standard-cell area  The area of the kit's core cells from their LEF sizes, taps and fillers aside.
 ==================  =========================================================================================
+
+The resizer's own summary (RSZ-0032, ``Inserted N hold buffers``) is not this count. The installed build sets
+its count back to zero each time it backs out a buffer that would hurt setup or slew, so the line gives only
+the buffers inserted since the last back-out. On eco-b0-h it read 101, while the ECO added 438 hold buffers,
+numbered from ``hold17244`` to ``hold17682`` with one gap (``hold17581``, the buffer backed out), and exactly
+101 of them above the gap. The same count bounds ``-max_buffer_percent``, so that cap binds only loosely, and
+the share is held by ``scripts/hold_buffer_share.py``.
 
 B0 is signed off under its own configuration with A0's limits, the B0 clock uncertainty, B0's SDC files and a
 frozen table that compares ports, pin shapes and order, the outline, the clock tree, the logic and the

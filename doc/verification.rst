@@ -400,9 +400,22 @@ output, time-out).
      - Instances of A0 that B0 adds, resizes or moves, read from both routed DEFs, as a share of A0's
        instances, at most 3% (terms in Veery-PF implementation plan, B0 ECO). A removed instance fails, and so
        does any difference from the ECO's own list of touched instances.
+   * - ``scripts/compare_wires.py``
+     - Wires of A0 that B0 keeps, read from both routed DEFs. Each net's routing becomes a multiset of shapes
+       (wire segments with their end points and extensions, vias at their points, patches as rectangles), so
+       the order of paths does not matter. Since the clock tree is frozen (Veery-PF implementation plan, B0
+       ECO), every clock net of A0 must be in B0 with the same shapes. Every B0 net with two or more pins must
+       have wires. Signal nets whose wires differ, new nets and removed nets are counted and not judged. With
+       ``--latency`` it also reports the largest change in clock arrival from A0 to B0 at a register clock
+       pin and, apart, at an SRAM clock pin, without a limit.
+   * - ``scripts/clock_latency_diff.tcl``
+     - Clock arrival (max rise, SS, func mode, propagated on the extracted SPEF) at every register and SRAM
+       clock pin of one database, written to a file for ``compare_wires.py --latency``. Both levels are read
+       with A0's func SDC, since B0's changes move no clock arrival.
    * - ``scripts/hold_buffer_share.py``
      - Hold-buffer area over the standard-cell area of a routed DEF, under 10%, on A0 and on B0 (A0's and
-       the ECO's buffers together, with the ECO's counted apart).
+       the ECO's buffers together, with the ECO's counted apart). An instance with a hold buffer's name whose
+       master is not a buffer of the kit fails, since the name would then no longer mark a hold buffer.
    * - ``scripts/check_view_lib.tcl``
      - Reads each Liberty timing model of ``make views`` back in a fresh OpenSTA and compares its pins with
        the block's port list: every port must be a pin, and every pin a port or the bus of one.
@@ -416,7 +429,33 @@ failed on a copy of route-d's components with the 9,456 ``place`` buffers rename
 read the DEF through ``scripts/def_components.py``, and after it was shared both gave the same figures on
 route-d's trial and route-f as before, and failed again on the renamed buffers (10.85%), a removed
 instance, a missing file, an unparsed component, a section without its end and a count one short of the
-declared.
+declared. With the master check added, ``hold_buffer_share.py`` passed on a small DEF written from the scan
+database with three hold buffers (``BUFx2`` in LVT and SLVT, ``BUFx3``), and failed on the same DEF with a
+fourth, ``hold9``, as ``INVx2_ASAP7_75t_L``, with and without ``--a0``::
+
+    hold_buffer_share: FAIL: bad.def: hold9 has a hold buffer's name but its master INVx2_ASAP7_75t_L is not a buffer of the kit
+
+``compare_wires.py`` was tried on small DEF pairs in the form that OpenROAD's ``write_def`` gives a routed net,
+which was checked on a DEF that it wrote from wires encoded in a scratch database. A pair passed in which B0
+writes each net's paths in another order, cuts one net with a hold buffer and moves one signal wire by a track.
+It counted 2 of 6 signal nets as differing and one new net. It failed on a B0 in which one M2 segment of the
+clock net ``clk_leaf`` lies one track (36 nm) higher::
+
+    compare_wires: clock net clk_leaf: 4 shapes only in A0, 4 only in B0, first only in A0: M2 ( 1200 1500 ) ( 1200 2500 ), first only in B0: M2 ( 1200 1500 ) ( 1200 2536 )
+    compare_wires: FAIL: wires of 1 of 2 clock nets differ (clk_leaf)
+
+and on a B0 whose NETS section stops inside a net statement::
+
+    compare_wires: FAIL: cases/b0_truncated.def: no END NETS after 5 nets, last statement unfinished: - sig ( u_a A ) ( PIN trn_valid ) + USE SIGNAL + SOURCE NETLIST + WEIGHT 2 + ROUTED M4 ( 0 9000 ) ( 1300 * ) VIA34
+
+It also failed on a declared count one over the nets held, an option that it does not read
+(``+ SHIELDNET``), a point with four values, a missing file, a DEF without NETS, a two-pin net without wires
+and a clock net missing from B0. A generated pair of 110 MB DEFs with 70,000 nets each took 8.7 s, at most
+116 MB resident. ``clock_latency_diff.tcl`` stopped with ``clock_latency_diff: ... is missing`` on a missing
+database and on a missing SPEF. On a copy of the floorplan database (no clock tree yet) with a SPEF of one
+net, it wrote 8,947 register and 19 SRAM clock pins. The latency comparison failed on a file cut short,
+a line with one field too many and a file without pins. Neither script has been run on the routed A0 and B0
+databases yet.
 
 ``check_view_lib.tcl`` failed on a port list with one port renamed (one port missing and one pin that is
 no port), on a model cut off in its middle (a Liberty syntax error) and on an empty port list.

@@ -9,6 +9,7 @@ import def_components
 
 LIMIT_PCT = 10.0                        # percent of the standard-cell area
 HOLD_BUFFER = re.compile(r"^hold\d+$")  # the names that repair_timing -hold gives its buffers
+BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|SL|R)$")  # the kit's buffers in each flavour
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -64,6 +65,10 @@ cell_area = 0.0
 hold_area = 0.0
 holds = []
 for name, master in cells.items():
+    # A hold name on anything but a sized buffer of the kit fails, since the name then no longer tells a hold
+    # buffer and its area would be miscounted or left out.
+    if HOLD_BUFFER.match(name) and (master not in areas or not BUFFER.match(master)):
+        fail(f"{args.design}: {name} has a hold buffer's name but its master {master} is not a buffer of the kit")
     if master not in areas or PHYSICAL.match(master):
         continue
     cell_area += areas[master]
