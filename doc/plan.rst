@@ -620,18 +620,16 @@ database:
   nothing (on postroute-f, five nets with 1.6 to 2.5 times the tree's wire capacitance stayed at up to
   377.7 ps). Each net still over the ECO's target (192 ps, 20% under 240 ps) is therefore repaired once more
   on a wire model scaled by its own ratio of extracted to estimated capacitance; the post-route stage does the
-  same (see Post-route repair). Hold is repaired with 8 ps over the 10 ps uncertainty, since the route from
-  the guides moves hold by a few ps (5.4 ps on one SRAM data input of eco-b0-g). Hold repair never takes a
+  same (see Post-route repair). Hold is repaired with 8 ps over the 10 ps uncertainty, since the route moves
+  the hold of the paths whose nets it routes by a few ps (5.4 ps on one SRAM data input of eco-b0-g). Hold repair never takes a
   path below its setup margin, so setup is not traded for hold, and a bounded setup repair follows only if the
   worst setup slack ended below A0's.
 - Every cell with a pin on a clock net keeps its master, and every cell of A0 keeps its place. A resized
   cell stays at its A0 origin, and a resize that does not fit there is undone. All cells of A0 are locked
-  while the new cells are legalized. The router could not route A0's finished database incrementally
-  (postroute-f: it reads 1,329 spacing markers in its own clean route, rips up untouched nets near them and
-  stopped on pins without access points), so every signal wire is removed and B0 is routed from the guides of
-  the incremental global route, which keeps the unchanged nets' guides. The close stage then extracts the
-  route, closes what it left by threshold swaps on data-path cells (see Closing swaps), and puts the fill
-  back.
+  while the new cells are legalized. Only the nets that the ECO created or whose cells it changed are routed,
+  and every other wire of A0 stays, the clock nets' among them (see Incremental route). The close stage then
+  extracts the route, closes what it left by threshold swaps on data-path cells (see Closing swaps), and puts
+  the fill back.
 
 The ECO may touch at most 3% of A0's instances, and hold buffers must stay under 10% of the standard-cell
 area. For both limits we count as follows:
@@ -669,28 +667,58 @@ Post-route repair
 The post-route stage (``flow/postroute.tcl``, ``make postroute``) reads the detailed route and its extraction.
 A route that meets every limit is kept as it is. Otherwise the stage moves clock leaf buffers whose register
 pins are over 55 ps, repairs slew and capacitance, then setup at SS and hold at FF and SS, then slew once more,
-legalizes the new and resized cells with every other cell locked, and routes from the incremental global
-route's guides. It saves its database before fill; the close stage fills it.
+legalizes the new and resized cells with every other cell locked, and routes the nets that the repair
+created or changed (see Incremental route). It saves its database before fill; the close stage fills it.
 
 Slew and capacitance are repaired to 20% under the constraints' limits. At 10% (postroute-g) the new route
-took two nets that the repair had left under 300 ps to 319.8 ps, because the route from the guides detours
-nets that the repair judged on Steiner trees. The resizer also leaves a net that the extraction shows over the
+took two nets that the repair had left under 300 ps to 319.8 ps, because the route, then a route from the
+guides, detours nets that the repair judged on Steiner trees. The resizer also leaves a net that the extraction shows over the
 target and a Steiner tree does not: on postroute-g, net ``_005401_`` stood at 291 ps on the route's
 extraction, over the 270 ps target, was left, and ended at 306.9 ps. Each such net is repaired once more on a
 wire model scaled by its own ratio of extracted to estimated wire capacitance, raised in steps to three
 times until the resizer changes the net (``repair_detoured_nets`` in ``flow/reroute.tcl``, which the B0 ECO
-shares). A net that still does not change is named in the log and left to the second slew repair and to the
-stage's slew report after it. On postroute-h the first pass repaired 33 nets and left 24, most of them nets of
+shares). A net that still does not change is named in the log. If the extraction shows it under the
+constraint's own limit, it is left to the second slew repair and to the stage's slew report after it, and if
+it is over the limit, the stage stops, since otherwise only sign-off would see it. On postroute-h the first pass repaired 33 nets and left 24, most of them nets of
 buffers that the repair had just added, each with a short wire and up to 16 loads; after the setup, hold and
 second slew repairs no pin stood over 240 ps on the estimates.
+
+Incremental route
+-----------------
+
+The post-route stage and the B0 ECO change a few hundred to a few thousand nets of a routed database. Both
+open the global router's incremental mode before any change and close it after legalization. It removes the
+wires of every net on a moved, resized or reconnected cell, gives new nets their guides, and leaves the other
+nets as they are. Both calls allow congestion, since without it an overflow at the end removes the wires of
+every net through the crowded gcells, clock nets too.
+
+The detailed router is then run pass by pass (``route_changed_nets`` in ``flow/reroute.tcl``) in its
+incremental rip-up mode, in which it routes and rips up only the nets that had no wires when it started.
+The passes follow the router's own schedule for tile size, offsets and costs. It stops once no marker is
+left, or once the count has not fallen for four passes, and each marker that is left must lie between nets
+that the stage did not route. A marker on a routed net stops the stage.
+
+The router's own schedule cannot be used on a routed database. Read back, the database gives it markers that
+its own route did not have, and from its fourth pass on it rips up every routed net that a marker touches,
+clock nets included, and in some passes every net of a marked tile. Most of these markers lie at the pins of
+clock nets with a non-default rule. The router writes a taper at each such pin, so that the pin stub keeps
+the default spacing, but it does not read the taper back, and so it applies the rule's double spacing at
+the pins. Taking the rules off the nets clears those markers (see the run record of postroute-i).
+
+The router also rewrites the wire of every net that is not fixed, and drops the taper on the way, so a clock
+net's wire would lose it although no shape moved. Each routed clock net's wire is therefore copied into the
+block before the route, unattached, and put back afterwards, once the net's shapes are found unchanged. A
+clock net that did move stops the stage. B0 thus keeps A0's clock wires exactly, which
+``scripts/compare_wires.py`` checks on the final DEFs of both levels.
 
 Closing swaps
 -------------
 
-A repair that adds or resizes cells on a routed database needs a new route, and on this block that is a route
-from the guides, which moves every net's parasitics: on postroute-g the worst path moved by 52.7 ps between
-the repair's estimate and the extraction of the new route, so the stage ended at -42.0 ps after repairing to
-+10.7 ps. The last misses are therefore closed by changes that leave every wire in place. The kit's LVT and
+A repair that adds or resizes cells on a routed database needs a new route, and the nets that it routes get
+new parasitics, which the repair had only estimated. When that route was still a route from the guides, it
+moved every net: on postroute-g the worst path moved by 52.7 ps between the repair's estimate and the
+extraction of the new route, so the stage ended at -42.0 ps after repairing to +10.7 ps. The last misses are
+therefore closed by changes that leave every wire in place. The kit's LVT and
 SLVT cells of one function and drive have the same outline and pins, so a cell can change flavour on the
 routed database without a new route, and the timing seen on the route's own extraction is then the timing
 that sign-off extracts (the flow's extraction gave sign-off's -42.0 ps and -0.5 ps on postroute-g).

@@ -413,6 +413,23 @@ proc restore_clock_wires {kept} {
     return [llength $kept]
 }
 
+# NON-DEFAULT RULES
+# The tree builder gives the upper clock nets double spacing. The router writes a taper at each of their pins,
+# so that the pin stubs keep the default spacing, but it does not read the taper back: on route-i's database,
+# unchanged, its first pass found markers at those pins, and none with the rules taken off. The rules are
+# therefore taken off for the route and put back after it. New wires may then pass a clock wire at the
+# default spacing; the router's checker, which sign-off runs, does not judge the rules' spacing.
+proc lift_clock_rules {} {
+    set rules {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL"} continue
+        lappend rules [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+    return $rules
+}
+
 # Every net on a register or clock-gate clock pin must be a clock net, or keep_clock_wires would miss it.
 proc check_clock_nets {} {
     set missing 0
@@ -447,8 +464,8 @@ proc count_markers {report} {
 
 # INCREMENTAL DETAILED ROUTE
 # A routed database read back gives the router markers that its own route did not have, among nets that no
-# repair touched: clock nets lose the taper of their non-default rule at the pins (see CLOCK WIRES). Its own
-# schedule rips up from its fourth pass on every routed net that a marker touches, clock nets included, and
+# repair touched: clock nets lose the taper of their non-default rule at the pins (see NON-DEFAULT RULES). Its
+# own schedule rips up from its fourth pass on every routed net that a marker touches, clock nets included, and
 # then every net of a marked tile. The changed nets are therefore routed pass by pass in the router's
 # incremental mode, which rips up only nets that had no wires when it started, with the search-and-repair
 # costs of its own schedule. It stops once clean, or once the markers have not fallen for four passes.
@@ -535,7 +552,12 @@ proc route_incremental {stage} {
     }
     set kept [keep_clock_wires]
     puts "$stage: [dict size $routed] nets to route, $clock of them clock nets; [llength $kept] routed clock nets kept"
+    set rules [lift_clock_rules]
     route_changed_nets $stage $routed
+    foreach entry $rules {
+        lassign $entry net rule
+        $net setNonDefaultRule $rule
+    }
     restore_clock_wires $kept
     set left [llength [unrouted_nets]]
     if {$left && ![skip_detailed_route $stage]} {
