@@ -464,17 +464,20 @@ proc count_markers {report} {
 
 # INCREMENTAL DETAILED ROUTE
 # A routed database read back gives the router markers that its own route did not have, among nets that no
-# repair touched: clock nets lose the taper of their non-default rule at the pins (see NON-DEFAULT RULES). Its
-# own schedule rips up from its fourth pass on every routed net that a marker touches, clock nets included, and
-# then every net of a marked tile. The changed nets are therefore routed pass by pass in the router's
-# incremental mode, which rips up only nets that had no wires when it started, with the search-and-repair
-# costs of its own schedule. It stops once clean, or once the markers have not fallen for four passes.
-# Markers that are left must each lie between nets that the stage did not route; one on a routed net stops the
-# stage. ROUTE_END_ITER bounds the passes, for trials.
+# repair touched (see NON-DEFAULT RULES). From its fourth pass on, its own schedule rips up every routed net
+# that a marker touches, clock nets included, and in some passes every net of a marked tile. The changed nets
+# are therefore routed pass by pass. The first passes run in the router's incremental mode, which rips up only
+# the nets that had no wires when it started; on postroute-i they left 184 markers between new and old nets
+# (shorts and end-of-line spacing on M2 and M3) that no new net could route around. The later passes rip up
+# the nets that the markers touch, old ones too, with the search-and-repair costs of the router's own
+# schedule, but never a clock net: its guides are set aside, and the router rips up no net without guides.
+# Each phase stops once clean, or once the markers have not fallen for four passes. A marker left on a routed
+# net stops the stage. ROUTE_END_ITER bounds the passes, for trials.
 proc route_changed_nets {stage routed} {
     if {[skip_detailed_route $stage]} return
     set reports $::build/reports
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+    set guides [set_aside_clock_guides]
     detailed_route -single_step_dr \
         -output_drc $reports/${stage}_drc.rpt \
         -output_maze $::build/logs/${stage}_maze.log \
@@ -482,38 +485,50 @@ proc route_changed_nets {stage routed} {
 
     set shape 8                         ;# the router's route shape cost
     set marker 32                       ;# its marker cost
-    set incremental 3                   ;# ripup mode INCR of drt::step_dr
-    set passes [list \
+    set incremental 3                   ;# rip-up modes of drt::step_dr
+    set drc 0
+    set first [list \
         [list 7 0 3 $shape 0 $shape 0.95 $incremental true] \
         [list 7 -2 3 $shape $shape $shape 0.95 $incremental true] \
         [list 7 -5 3 $shape $shape $shape 0.95 $incremental true]]
-    foreach cost {1 2 4} {
+    foreach offset {0 -1 -2 -3 -4 -5 -6} {
+        lappend first [list 7 $offset 8 $shape $marker [expr {2 * $shape}] 0.95 $incremental false]
+    }
+    set later {}
+    foreach cost {1 2 4 8} {
         foreach offset {0 -1 -2 -3 -4 -5 -6} {
-            lappend passes [list 7 $offset 8 [expr {$cost * $shape}] $marker [expr {2 * $cost * $shape}] 0.95 \
-                $incremental false]
+            lappend later [list 7 $offset 8 [expr {$cost * $shape}] $marker [expr {2 * $cost * $shape}] 0.95 $drc false]
         }
     }
+    set limit -1
     if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
-        set passes [lrange $passes 0 [expr {$::env(ROUTE_END_ITER) - 1}]]
+        set limit $::env(ROUTE_END_ITER)
     }
 
-    set best -1
-    set stalled 0
     set pass 0
-    foreach arguments $passes {
-        drt::step_dr {*}$arguments
-        set markers [drt::detailed_route_num_drvs]
-        puts "$stage: pass $pass, $markers markers"
-        incr pass
-        if {$markers == 0} break
-        if {$best < 0 || $markers < $best} {
-            set best $markers
-            set stalled 0
-        } elseif {[incr stalled] >= 4 && $pass > 3} {
-            break
+    foreach phase [list $first $later] {
+        set best -1
+        set stalled 0
+        set run 0
+        foreach arguments $phase {
+            if {$pass == $limit} break
+            drt::step_dr {*}$arguments
+            set markers [drt::detailed_route_num_drvs]
+            puts "$stage: pass $pass ([expr {[lindex $arguments 7] == $drc ? "repair" : "incremental"}]), $markers markers"
+            incr pass
+            incr run
+            if {$markers == 0} break
+            if {$best < 0 || $markers < $best} {
+                set best $markers
+                set stalled 0
+            } elseif {[incr stalled] >= 4 && $run > 3} {
+                break
+            }
         }
+        if {$markers == 0 || $pass == $limit} break
     }
     drt::step_end
+    restore_clock_guides $guides
 
     set report $reports/${stage}_drc.rpt
     set markers [count_markers $report]
@@ -535,6 +550,34 @@ proc route_changed_nets {stage routed} {
         error "$stage: $on_routed router markers on the nets that it routed; see ${stage}_drc.rpt"
     }
     check_antennas -report_file $reports/${stage}_antennas.rpt
+}
+
+# Guides of every routed clock net, set aside for the route and put back after it.
+proc set_aside_clock_guides {} {
+    set saved {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+        $net clearGuides
+        lappend saved [list $net $guides]
+    }
+    return $saved
+}
+
+proc restore_clock_guides {saved} {
+    foreach entry $saved {
+        lassign $entry net guides
+        foreach kept $guides {
+            lassign $kept layer via_layer box congested connected jumper
+            set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $guide setIsConnectedToTerm $connected
+            $guide setIsJumper $jumper
+        }
+    }
 }
 
 # The changed nets, with every other wire kept.
