@@ -435,6 +435,19 @@ SRAM chains and two read gates over 65 x 30 um, because every chain hangs on the
 Its far gate sees 118.1 ps at SS against the 120 ps limit, and bank 1's SRAMs were the worst hold endpoints
 before the post-route repair (route-g). The SRAM chains need a branch of their own.
 
+The register skew targets (60 ps at SS, 40 ps at FF) are the tree's targets on the placement estimate, where
+cts-b met them (49 ps at SS). Routed and extracted they are missed, and we keep them as targets and list the
+miss. At SS the spread is 87.1 ps on close-h (signoff-i) and 99.2 ps on route-i's own extraction. On
+route-i, 98% of the 8,743 ``core_clk`` registers lie within 75 ps and 90% within 40 ps. The tail is the
+pattern table's 512 bank read registers (``bank_pattern_q``), which hang on the copies of the two read gates
+with two or three buffer levels under each. They arrive 438 to 509 ps against a mean of 448 ps, and the 160 latest
+registers of the block, all after 490 ps, are among them. Without them the spread is 79 ps, set at the early
+end by the event counters' step registers (409 ps). The balance chains only delay gates that are early,
+up to the arrival that 90% of the registers reach, so nothing pulls a late gate in. Mending it takes a
+shallower subtree under the read gates, which is a new tree and so a new route of A0. The cost of the miss
+is hold buffers on paths into the late registers and setup on paths out of them, and both are met at every
+corner.
+
 Floorplan
 ---------
 

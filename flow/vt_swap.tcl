@@ -69,9 +69,20 @@ proc vt_capture_clock_buffers {path_end} {
         set db_inst [sta::sta_to_db_inst $inst]
         if {$db_inst ne "NULL" && $db_inst ne ""} { dict set launch [$db_inst getName] 1 }
     }
-    set end [sta::sta_to_db_inst [[$path_end pin] instance]]
     set buffers {}
-    set net [[$end findITerm CLK] getNet]
+    set instance [[$path_end pin] instance]
+    if {$instance eq "NULL" || $instance eq ""} {
+        return $buffers
+    }
+
+    # An SRAM names its clock pin clk; an endpoint without either has no capture clock to speed up.
+    set end [sta::sta_to_db_inst $instance]
+    set term [$end findITerm CLK]
+    if {$term eq "NULL"} { set term [$end findITerm clk] }
+    if {$term eq "NULL"} {
+        return $buffers
+    }
+    set net [$term getNet]
     while {$net ne "NULL"} {
         set driver ""
         foreach term [$net getITerms] {

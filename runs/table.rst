@@ -33,6 +33,9 @@ eco-b0-g     detailed route   +9.5      0           -0.011    0         0       
 postroute-h  detailed route   -35.5     -195        -3.2      0         0       32,519 um2, 55.7%
 close-h      detailed route   +5.4      0           +1.2      0         0       32,519 um2, 55.7%
 eco-b0-h     detailed route   +8.7      0           +0.6      0         0       32,519 um2, 56.3%
+route-i      detailed route   -115.0    -149        -6.9      0         0       32,519 um2, 55.6%
+postroute-i  detailed route   -25.9     -136        -5.2      0         0       32,519 um2, 55.7%
+close-i      detailed route   +5.3      0           +1.1      0         0       32,519 um2, 55.7%
 ===========  ===============  ========  ==========  ========  ========  ======  ======================
 
 route-b's DRC figure is the first detailed-route pass; the run had not converged when it was stopped.
@@ -66,3 +69,8 @@ detoured-net repair (5b068e9); its timing is the close stage's reading of its ex
 its DRC figure the router's after 9 passes. close-h is the close stage on postroute-h; its timing is
 signoff-i's. eco-b0-h is B0 on close-h; its timing is signoff-i's at B0's 10 ps hold uncertainty, and its DRC
 figure the router's after 22 passes of the route from the guides.
+
+route-i is the flow to detailed route on an empty build folder, with route-g's scripts; it repeats route-g's
+figures and pass counts. postroute-i is the post-route stage on it with the incremental route (third attempt,
+see its record); its timing is its extraction before the close stage's swaps, and its DRC figure the router's
+after 15 passes. close-i is the close stage on postroute-i; its timing is the close stage's own extraction.
