@@ -1,5 +1,59 @@
-eco-b0: the B0 ECO on close-h, on close-g, and its trials
-=========================================================
+eco-b0: the B0 ECO on close-i, close-h and close-g, and its trials
+==================================================================
+
+B0 on close-i with the incremental route (eco-b0-i)
+----------------------------------------------------
+
+``make build/flow_b0/final.gds build/flow_b0/reports/final_summary.txt BUILD=build/flow`` built B0 on close-i
+(A0, see the run record of postroute-i) with the scripts of 0b89b5c: the ECO's repairs as before, then the
+incremental route of the nets that the ECO created or changed, with every other wire of A0 kept (Incremental
+route in the implementation plan). The ECO stage took 49 min 40 s at 14 threads, 44 min 34 s of it in the
+detailed route, with a peak of 34.9 GB; the close stage took 2 min.
+
+B0's SDC on close-i, in the ECO's session, before any change::
+
+    slow hold  worst slack     -2.7 ps, tns       -2.7 ps
+    fast hold  worst slack     -3.9 ps, tns      -69.6 ps
+    slew violations 7, worst 275.1 ps against 240.0 ps
+
+- Slew repair at a 20% margin inserted 579 buffers in 523 nets; 2 nets still over 192 ps on the extraction
+  were repaired on their own wire ratio after the second slew repair. Hold repair found 495 endpoints under
+  the margin. 13 resized cells did not fit at their A0 origin and got their A0 master back.
+- 1,244 of A0's 73,657 instances touched (1.69%): 1,227 added (499 hold buffers, 509 ``wire`` and 219
+  ``load_slew`` buffers), 17 resized; 2,266 nets changed.
+- The incremental global route left 2,310 nets without wires, none of them a clock net, and the stage kept
+  the wires of 1,746 routed clock nets. The router's passes: 26,670 markers after the first, 5,244, 3,838,
+  then down to 1,736 after the eighth incremental pass; the repair passes took them from 660 to 0 after 18
+  passes in all.
+- The close stage took 1 setup swap and 4 slew swaps (``_072280_``, ``_072317_``, ``_106786_``,
+  ``_116364_`` to SLVT), and B0's touched list then holds 1,249 instances.
+
+=================================  ======================  ======================  ======================
+figure (flow's extraction)         eco-b0-i before close   eco-b0-i, final         eco-b0-h, final
+=================================  ======================  ======================  ======================
+setup at SS                        +2.8 ps                 +5.6 ps                 +8.7 ps
+hold at SS / FF (10 ps)            +13.2 / +1.3 ps         +13.2 / +1.3 ps         +8.7 / +0.6 ps
+data slew over 240 ps              8 pins, 247.8 ps        0, worst 229.3 ps       0, worst 232.0 ps
+cells / hold buffers               --                      69,643 / 2,418          69,582 / 2,357
+=================================  ======================  ======================  ======================
+
+``scripts/compare_wires.py`` on the final DEFs of close-i and eco-b0-i::
+
+    compare_wires: clock nets in both: 1747, wires differ on 0
+    compare_wires: signal nets in both: 67772, wires differ on 2969 (4.38%)
+    compare_wires: signal nets with the same pins in both: 66784, wires differ on 1981 (2.97%)
+    compare_wires: nets only in B0 (new): 1227, only in A0 (removed): 0
+    compare_wires: PASS
+
+B0 keeps every clock wire of A0. The clock arrival still moved. With each level's own extraction from
+``report_final`` (``final.spef``, the same rules) and A0's SDC, ``core_clk`` arrives more than 1 ps later at 8,725
+of its 8,762 register and SRAM clock pins, by 9.1 ps at the median over all clock pins and 11.8 ps at most
+(``u_pattern_table.update_index[5]``), and at the SRAM clock pins by up to 9.6 ps; ``fab_clk``'s 204 registers moved by less than 0.1 ps. The shift
+comes from the top of the tree: the load of ``clkbuf_0_core_clk``'s net rose from 25.8 to 30.7 fF and that
+of ``clkbuf_1_0_0_core_clk``'s by a little, with unchanged wires, so the new ECO wires beside and across the
+trunk add coupling. The trunk nets carry the tree's double-spacing rule, which the incremental route takes
+off while it routes, so a new wire may run beside them at the default spacing. The shift is nearly the same
+at every register, so the skew hardly moves, but it spends the frozen tree's latency and is listed open.
 
 B0 on close-h (eco-b0-h)
 ------------------------

@@ -7,31 +7,37 @@ to two requests a cycle to the L2 miss queue, and its tuning registers and count
 slave on the fabric clock. The block `veery_pf` is one flat level of about 68,000 cells and 16 SRAM macros,
 implemented in ASAP7 for 850 MHz (1.176 ns at SS, 0.63 V, 100 C) on a 4:1 die of 371.520 x 92.880 um.
 
-![routed layout of B0 (eco-b0-h)](runs/eco-b0-h.png)
+![routed layout of B0 (eco-b0-i)](runs/eco-b0-i.png)
 
-Both levels are signed off: a whole `signoff run` gives **SIGNOFF PASS** for A0 (`veery_pf`, close-h) and
-for B0 (`veery_pf_b0`, eco-b0-h), and the project's own scripts pass on both (signoff-i,
-`runs/signoff-i.rst`). `signoff/pending` is empty.
+**Release 1.0 is commit 2d16241**, and it signs both levels off: a whole `signoff run` gives **SIGNOFF PASS**
+for A0 (`veery_pf`, close-h) and for B0 (`veery_pf_b0`, eco-b0-h), the project's own scripts pass on both
+(signoff-i, `runs/signoff-i.rst`), and `signoff run --release` passes on both. Its `make signoff` ran on a
+build cache whose stamps matched every stage: no single make has rebuilt both levels from synthesis on an
+empty build folder, and release 1.0's B0 is routed again from the guides, clock nets included.
 
-- A0 (close-h): setup +5.4 ps at SS, hold +1.2 ps at FF, data slew at most 280.6 ps against 300 ps.
-- B0 (eco-b0-h): setup +8.7 ps at SS, hold +0.6 ps at FF at the 10 ps uncertainty, data slew at most
-  232.0 ps against 240 ps; the ECO touched 1.62% of A0's instances, hold buffers are 1.68% of cell area, and
-  the frozen table finds 0 changes.
+Release 1.1 is not made yet. Since release 1.0, the post-route stage and the B0 ECO route only the nets that
+they create or change and keep every other wire, the clock wires among them (see Incremental route in the
+plan). On an empty build folder, with these scripts, the flow gave (stage by stage, by make, not yet in one
+`make signoff`):
 
-**Release 1.0 is commit 2d16241.** `make signoff BUILD=build/flow_g` on a clean clone of it, with the build
-cache whose stamps matched every stage, gave SIGNOFF PASS for both levels with the project's own scripts
-passing (make exit 0), and `signoff run --release` gives SIGNOFF PASS for both levels. Release 1.0 rests on
-the build cache: no single make has rebuilt both levels from synthesis on an empty build folder.
+- A0 (route-i, postroute-i, close-i): route-i repeats route-g; the post-route stage took 25 min (was 1 h
+  29 min); setup +5.3 ps at SS and hold +1.1 ps at FF on the flow's extraction, data slew at most 275.1 ps.
+- B0 (eco-b0-i): every clock wire of A0 kept (own comparison: 0 of 1,747 clock nets differ), 4.38% of the
+  signal nets rewired; setup +5.6 ps at SS, hold +1.3 ps at FF at the 10 ps uncertainty, data slew at most
+  229.3 ps against 240 ps; the ECO touched 1.69% of A0's instances. The ECO stage took 50 min (was 2 h
+  20 min).
 
 The RTL is frozen (commit 41f4f77) with one change since, a register stage in the issue queue's duplicate
 compare. A0 is route-g's placement and tree, routed clean in 9 passes, repaired on its extraction with slew
-held 20% under the limit and detoured nets repaired on their own wire ratio, routed again from the guides
-(postroute-h), and then closed by threshold swaps that keep every wire (close-h): 18 swaps took setup from
--35.5 to +5.4 ps, 6 took hold at FF from -3.2 to +1.2 ps. B0 is the ECO on that database (slew to 240 ps, hold
-at 10 ps uncertainty with an 8 ps margin), routed again from the guides and closed by the same stage with its
-clock tree and registers kept.
+held 20% under the limit and detoured nets repaired on their own wire ratio, with the repaired nets routed
+again (postroute-i), and then closed by threshold swaps that keep every wire (close-i). B0 is the ECO on that
+database (slew to 240 ps, hold at 10 ps uncertainty with an 8 ps margin), with its changed nets routed and
+closed by the same stage with its clock tree and registers kept.
 
 ## Targets and results
+
+The table gives release 1.0's figures. Those of close-i and eco-b0-i, built with the incremental route, are in
+`runs/postroute-i.rst` and `runs/eco-b0.rst`, and their sign-off run in `runs/signoff-j.rst`.
 
 Figures are from the run named, built by make with the scripts of the commit named, in `build/flow_g` (A0)
 and `build/flow_g_b0` (B0): route-g with 7ec4ffc, postroute-h, close-h and eco-b0-h with 5b068e9. signoff-i
@@ -100,29 +106,34 @@ Open, and weaknesses that are known:
   read gates over 65 x 30 um (118.3 ps at the far gate's clock pin at SS, own check, against 120 ps); the
   SRAM chains need a branch of their own, not yet written, and B0's worst hold endpoint is captured through
   that chain;
-- every repair after routing is followed by a route from the guides, since the router could not route this
-  block's finished database incrementally, and that route moves the parasitics (46.2 ps of setup on
-  postroute-h's worst path between the repair's estimate and the new route); B0's route took 22 passes and
-  2 h 17 min, its last 12 passes on one spot of the central zone;
+- the post-route stage and the B0 ECO now route only the nets that they create or change, keep every other
+  wire and put every routed clock net's wire back as it was (see Incremental route in the plan and
+  `runs/postroute-i.rst`). While they route, the clock nets' non-default rules (double spacing) are taken off,
+  since the router misreads them on a routed database, so a new wire may pass a clock wire at the default
+  spacing;
+- the register skew targets of the plan (60 ps at SS, 40 ps at FF, on the placement estimate) are missed once
+  routed: 87.1 ps at SS on close-h (signoff-i). The tail is the pattern table's bank read registers behind the
+  read gates' copies, up to 60 ps after the mean (route-i); the balance chains cannot pull a late gate in, and
+  a shallower subtree there needs a new tree and route of A0 (Clock tree, Results in the plan). Hold and
+  setup are met at every corner;
 - the close stage's setup swaps keep hold at or above the lower of its floor and the worst hold before the
   swap, so when hold is already under its floor, a setup swap may take another endpoint down to that worst
   figure; the hold swaps that follow then see it;
-- the detoured-net repair (`repair_detoured_nets` in `flow/reroute.tcl`) logs a net that it cannot change and
-  goes on, where the ECO's earlier copy stopped; a net left over the constraint's own limit is then caught
-  only by the stage's slew report and by sign-off (none was, on postroute-h and eco-b0-h). The slew repair
-  sequence (freeing SLVT and `scan_en`, `repair_design`, the detoured-net repair) is written out twice in
-  each of `flow/postroute.tcl` and `flow/eco_b0.tcl`, and the data slew limit stands in the SDC, in the
-  Makefile (close stage) and in each of those scripts; sharing them changes both stages' stamps and so costs
-  an A0 and a B0 route;
-- no single `make signoff` has rebuilt both levels from synthesis on an empty build folder: signoff-i's make
-  reused the stages whose stamps matched, and the stages were rebuilt and compared piecewise (postroute-f,
-  CI's placement against route-g).
+- B0 keeps A0's clock wires, but its ``core_clk`` arrives about 9 ps later at nearly every register (11.8 ps at
+  most, eco-b0-i on the flow's extraction): the ECO's new wires add about 5 fF to the top nets of the tree,
+  which lose their double-spacing rule while the incremental route runs. The skew hardly moves. Keeping the
+  rule on those nets needs a route that reads it back correctly, or blockages beside the trunk;
+- release 1.1 is not made: no single `make signoff` has yet rebuilt both levels from synthesis on an empty
+  build folder. The stages of this session's build add up to about 3 h 23 min from synthesis to B0's GDS
+  (route-i 1 h 57 min, post-route 25 min, close and views 5 min, B0's ECO 50 min, its close and views
+  5 min), before the two sign-off runs and the own scripts (`runs/postroute-i.rst`, `runs/eco-b0.rst`).
 
 The block is one flat level, so there is no hierarchy to time flat. The project's own scripts stand in where
 the sign-off command does not measure: the scan shift simulation, the four-state simulation of the control
 outputs after reset, clock slew at every clock-tree pin against 120 ps, the SLVT share, the hold-buffer share of cell
 area, and the clock and utilization figures (`make own_checks`), and for B0 the share of A0's instances that
-the ECO touched (`make own_checks_b0`). `make signoff` runs both and fails at the end if any script failed.
+the ECO touched and the comparison of A0's and B0's routed wires, in which every clock net must be unchanged,
+with the clock latency difference at every register pin (`make own_checks_b0`). `make signoff` runs both and fails at the end if any script failed.
 Before detailed routing, `scripts/congestion_bands.tcl` stops the flow on a crowded band of the global route.
 `make views` reads each timing model back against the ports (`scripts/check_view_lib.tcl`).
 
@@ -139,10 +150,12 @@ project needs installed. The ASAP7 platform files are read where they lie under
 | `make model` | regenerates the directed cases in `tests/cases/` from the reference model and runs its unit tests |
 | `make function` | the bench, coverage and mutants under `signoff` |
 | `make place` | synthesis, floorplan, power grid, scan flops and placement in `build/flow/` |
-| `make cts`, `stitch`, `hold`, `grt`, `route`, `postroute`, `close`, `gds` | the stages after placement in that order: clock tree, scan chains in leaf clock order, hold repair in both modes, global route with its repairs, detailed route (after the congestion-band check), a route that meets every limit kept as it is or else repair on extracted parasitics (clock leaf buffers, slew, setup, hold) with a route from the guides, threshold swaps on the route's own extraction and fill, GDS; `BUILD=build/NAME` picks the build folder |
+| `make cts`, `stitch`, `hold`, `grt`, `route`, `postroute`, `close`, `gds` | the stages after placement in that order: clock tree, scan chains in leaf clock order, hold repair in both modes, global route with its repairs, detailed route (after the congestion-band check), a route that meets every limit kept as it is or else repair on extracted parasitics (clock leaf buffers, slew, setup, hold) with a route of the changed nets, threshold swaps on the route's own extraction and fill, GDS; `BUILD=build/NAME` picks the build folder |
 | `make eco_b0` | the B0 ECO on A0's final database into `build/NAME_b0`, with its route, close stage and touched list |
 | `make views` (`views_a0`, `views_b0`) | the hand-off views of A0 and B0 in `build/NAME/views`: GDS, abstract LEF, a Liberty model at SS, TT and FF (each read back against the ports), netlist, SPEF for each corner and the SDC of each mode (`doc/integration.rst`) |
 | `make signoff` | the whole flow to GDS for A0 and B0, a whole `signoff run` of each level and the project's own scripts |
+
+Each flow step appends its wall time and peak memory (GNU time) to `logs/stage_times.txt` in its build folder.
 
 | folder | contents |
 |---|---|
@@ -151,7 +164,7 @@ project needs installed. The ASAP7 platform files are read where they lie under
 | `model/` | the Python reference model, its case generator and unit tests |
 | `tests/cases/` | directed cases generated by the model |
 | `flow/` | constraints by mode and one Tcl script per flow stage |
-| `scripts/` | the project's own checks (scan shift, four-state simulation, clock slew, SLVT share, clock figures, floorplan, congestion bands, hold-buffer share, ECO touch count, timing-model read-back, pin map, documents) |
+| `scripts/` | the project's own checks (scan shift, four-state simulation, clock slew, SLVT share, clock figures, floorplan, congestion bands, hold-buffer share, ECO touch count, A0 and B0 wire comparison, timing-model read-back, pin map, documents) |
 | `eco/` | the B0 constraint patch applied to a copy of A0's SDC files |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the implementation plan, interface specification, design review, verification plan and integration notes |
