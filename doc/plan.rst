@@ -705,18 +705,28 @@ wires of every net on a moved, resized or reconnected cell, gives new nets their
 nets as they are. Both calls allow congestion, since without it an overflow at the end removes the wires of
 every net through the crowded gcells, clock nets too.
 
-The detailed router is then run pass by pass (``route_changed_nets`` in ``flow/reroute.tcl``) in its
-incremental rip-up mode, in which it routes and rips up only the nets that had no wires when it started.
-The passes follow the router's own schedule for tile size, offsets and costs. It stops once no marker is
-left, or once the count has not fallen for four passes, and each marker that is left must lie between nets
-that the stage did not route. A marker on a routed net stops the stage.
+The detailed router is then run pass by pass (``route_changed_nets`` in ``flow/reroute.tcl``), first in its
+incremental rip-up mode, in which it routes and rips up only the nets that had no wires when it started, and
+then in its search-and-repair mode (see below). The passes follow the router's own schedule for tile size,
+offsets and costs. Each phase stops once no marker is left, or once the count has not fallen for four
+passes, and each marker that is left must lie between nets that the stage did not route. A marker on a
+routed net stops the stage.
 
 The router's own schedule cannot be used on a routed database. Read back, the database gives it markers that
 its own route did not have, and from its fourth pass on it rips up every routed net that a marker touches,
 clock nets included, and in some passes every net of a marked tile. Most of these markers lie at the pins of
 clock nets with a non-default rule. The router writes a taper at each such pin, so that the pin stub keeps
 the default spacing, but it does not read the taper back, and so it applies the rule's double spacing at
-the pins. Taking the rules off the nets clears those markers (see the run record of postroute-i).
+the pins. Taking the rules off the nets clears those markers (see the run record of postroute-i), so the
+stages take them off while they route and put them back afterwards. A new wire may then run beside a clock
+wire at the default spacing. On eco-b0-i that moved ``core_clk``'s arrival by about 9 ps at nearly every
+register, through coupling on the top nets of the tree, and sign-off found two corner-spacing markers between
+kept clock wires and new wires, which the route had not reported. Both are open.
+
+The incremental passes cannot move an old net, and on postroute-i they left markers between new and old nets
+that no new net could route around. The passes after them therefore rip up the nets that a marker touches,
+old ones too, but never a clock net, whose guides are set aside for the route: the router rips up no net
+without guides.
 
 The router also rewrites the wire of every net that is not fixed, and drops the taper on the way, so a clock
 net's wire would lose it although no shape moved. Each routed clock net's wire is therefore copied into the

@@ -24,8 +24,13 @@ plan). On an empty build folder, with these scripts, the flow gave (stage by sta
   29 min); setup +5.3 ps at SS and hold +1.1 ps at FF on the flow's extraction, data slew at most 275.1 ps.
 - B0 (eco-b0-i): every clock wire of A0 kept (own comparison: 0 of 1,747 clock nets differ), 4.38% of the
   signal nets rewired; setup +5.6 ps at SS, hold +1.3 ps at FF at the 10 ps uncertainty, data slew at most
-  229.3 ps against 240 ps; the ECO touched 1.69% of A0's instances. The ECO stage took 50 min (was 2 h
-  20 min).
+  229.3 ps against 240 ps; the ECO touched 1.70% of A0's instances, hold buffers are 1.72% of cell area. The
+  ECO stage took 50 min (was 2 h 20 min).
+
+signoff-j (`runs/signoff-j.rst`) gives SIGNOFF PASS for close-i, but the own clock slew check fails there (2
+pins over 120 ps at SS, worst 124.5 ps), and SIGNOFF FAIL for eco-b0-i on routing (2 corner-spacing markers on
+M4 between a kept clock wire and a new ECO wire). Both stand in `signoff/pending`; neither level of this
+build is signed off.
 
 The RTL is frozen (commit 41f4f77) with one change since, a register stage in the issue queue's duplicate
 compare. A0 is route-g's placement and tree, routed clean in 9 passes, repaired on its extraction with slew
