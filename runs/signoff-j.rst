@@ -33,5 +33,21 @@ both modes, with 2 of 12,458 clock pins over 120 ps::
     clock_slew: slow func: 12458 clock pins, 2 over 120 ps, worst 124.5 ps at u_pattern_table.g_read_gate[1].u_clock_gate.u_icg_5/CLK
     clock_slew: slow func: 121.2 ps at clkbuf_0_core_clk/A
 
-close-h's worst was 118.3 ps. This is listed in ``signoff/pending`` too, so neither level of this build is
-signed off, and release 1.0 stays the signed-off release.
+close-h's worst was 118.3 ps.
+
+On B0 (``make own_checks_b0``, 6 min 4 s): the touched count passes (1,249 of 73,657, 1.70%: 1,227 added, 22
+resized), the hold-buffer share passes (2,418 hold buffers, 1.72% of cell area, 499 of them added by the
+ECO), the four-state simulation, the scan shift through all 20 chains and the SLVT share (1.2%) pass, and the
+wire comparison passes, on signoff-j's SS extraction of each level::
+
+    compare_wires: clock nets in both: 1747, wires differ on 0
+    compare_wires: signal nets in both: 67772, wires differ on 2969 (4.38%)
+    compare_wires: clock latency at 8947 register clock pins in both (0 only in A0, 0 only in B0): largest difference +11.8 ps at u_pattern_table.update_index[5]$_DFF_P_/CLK (core_clk, A0 461.3 ps, B0 473.0 ps)
+    compare_wires: clock latency at 19 SRAM clock pins in both (0 only in A0, 0 only in B0): largest difference +9.6 ps at u_pattern_table.u_bank0_way1_pattern.u_macro/clk (core_clk, A0 457.3 ps, B0 467.0 ps)
+
+The clock slew check fails in all four corner and mode sessions: 128.0 ps at ``clkbuf_0_core_clk/A`` and
+123.7 ps at the same read gate at SS, 125.8 ps at ``clkbuf_0_core_clk/A`` at FF. The trunk's wires are A0's,
+but the ECO's new wires beside them load them more (see the record of eco-b0-i).
+
+Both clock slew misses and B0's routing markers are listed in ``signoff/pending``, so neither level of this
+build is signed off, and release 1.0 stays the signed-off release.

@@ -29,8 +29,8 @@ plan). On an empty build folder, with these scripts, the flow gave (stage by sta
 
 signoff-j (`runs/signoff-j.rst`) gives SIGNOFF PASS for close-i, but the own clock slew check fails there (2
 pins over 120 ps at SS, worst 124.5 ps), and SIGNOFF FAIL for eco-b0-i on routing (2 corner-spacing markers on
-M4 between a kept clock wire and a new ECO wire). Both stand in `signoff/pending`; neither level of this
-build is signed off.
+M4 between a kept clock wire and a new ECO wire), where the own clock slew check fails too (128.0 ps at the
+clock root's input at SS). These stand in `signoff/pending`; neither level of this build is signed off.
 
 The RTL is frozen (commit 41f4f77) with one change since, a register stage in the issue queue's duplicate
 compare. A0 is route-g's placement and tree, routed clean in 9 passes, repaired on its extraction with slew
