@@ -437,7 +437,8 @@ before the post-route repair (route-g). The SRAM chains need a branch of their o
 
 The register skew targets (60 ps at SS, 40 ps at FF) are the tree's targets on the placement estimate, where
 cts-b met them (49 ps at SS). Routed and extracted they are missed, and we keep them as targets and list the
-miss. At SS the spread is 87.1 ps on close-h (signoff-i) and 99.2 ps on route-i's own extraction. On
+miss. At SS the spread is 87.1 ps on close-h (signoff-i), 99.2 ps on route-i's own extraction and 104.3 ps on
+close-i (signoff-j), which keeps route-i's clock wires. On
 route-i, 98% of the 8,743 ``core_clk`` registers lie within 75 ps and 90% within 40 ps. The tail is the
 pattern table's 512 bank read registers (``bank_pattern_q``), which hang on the copies of the two read gates
 with two or three buffer levels under each. They arrive 438 to 509 ps against a mean of 448 ps, and the 160 latest

@@ -9,12 +9,18 @@ and 20 min 56 s, at most 8.9 and 12.3 GB each (GNU time). The B0 ECO's run had e
 check                  A0, close-i                                          B0, eco-b0-i
 =====================  ===================================================  ==========================================
 verdict                SIGNOFF PASS, 29 passed                              SIGNOFF FAIL, 29 passed, routing failed
-setup at SS            +5.3 ps                                              +5.6 ps
-hold (worst)           +1.1 ps                                              +1.3 ps (10 ps uncertainty)
+setup at SS / TT / FF  +5.3 / +141.1 / +190.3 ps                           +5.6 / +139.9 / +190.2 ps
+hold at SS / TT / FF   +3.2 / +4.7 / +1.1 ps                                +12.7 / +9.7 / +1.3 ps (10 ps uncertainty)
+register / port skew   104.3 / 52.7 ps (close-h: 87.1 / 26.0 ps)            110.3 / 49.4 ps
+clock slew at TT       36.1 ps at worst (limit 60 ps)                       36.1 ps
 routing                5 of 5                                               4 of 5: 2 corner-spacing markers on M4
 frozen                 --                                                   7 of 7
 power                  85.20 mW                                             85.35 mW
 =====================  ===================================================  ==========================================
+
+The port skew passes its 58.8 ps limit with less room than close-h's 26.0 ps, and the register skew is wider.
+close-h's clock nets were routed again from the guides in its post-route stage, while close-i keeps route-i's
+clock wires, so the two trees differ in their wires only. This was not analysed further.
 
 B0's routing check found, in ``routing/violations.txt``::
 
