@@ -9,7 +9,7 @@ and 20 min 56 s, at most 8.9 and 12.3 GB each (GNU time). The B0 ECO's run had e
 check                  A0, close-i                                          B0, eco-b0-i
 =====================  ===================================================  ==========================================
 verdict                SIGNOFF PASS, 29 passed                              SIGNOFF FAIL, 29 passed, routing failed
-setup at SS / TT / FF  +5.3 / +141.1 / +190.3 ps                           +5.6 / +139.9 / +190.2 ps
+setup at SS / TT / FF  +5.3 / +141.1 / +190.3 ps                            +5.6 / +139.9 / +190.2 ps
 hold at SS / TT / FF   +3.2 / +4.7 / +1.1 ps                                +12.7 / +9.7 / +1.3 ps (10 ps uncertainty)
 register / port skew   104.3 / 52.7 ps (close-h: 87.1 / 26.0 ps)            110.3 / 49.4 ps
 clock slew at TT       36.1 ps at worst (limit 60 ps)                       36.1 ps
