@@ -30,7 +30,9 @@ plan). On an empty build folder, with these scripts, the flow gave (stage by sta
 signoff-j (`runs/signoff-j.rst`) gives SIGNOFF PASS for close-i, but the own clock slew check fails there (2
 pins over 120 ps at SS, worst 124.5 ps), and SIGNOFF FAIL for eco-b0-i on routing (2 corner-spacing markers on
 M4 between a kept clock wire and a new ECO wire), where the own clock slew check fails too (128.0 ps at the
-clock root's input at SS). These stand in `signoff/pending`; neither level of this build is signed off.
+clock root's input at SS). These stand in `signoff/pending`; neither level of this build is signed off. close-i also keeps route-i's clock
+wires, where close-h's were routed again, and its register and port skew at SS read 104.3 and 52.7 ps
+(close-h 87.1 and 26.0 ps, limit on port skew 58.8 ps).
 
 The RTL is frozen (commit 41f4f77) with one change since, a register stage in the issue queue's duplicate
 compare. A0 is route-g's placement and tree, routed clean in 9 passes, repaired on its extraction with slew
