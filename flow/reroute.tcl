@@ -383,11 +383,19 @@ proc wire_shapes {wire} {
     return [lsort $shapes]
 }
 
-proc keep_clock_wires {} {
+proc routed_clock_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc keep_clock_wires {nets} {
     set block [ord::get_db_block]
     set kept {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    foreach net $nets {
         set copy [odb::dbWire_create $block]
         $copy append [$net getWire]
         lappend kept [list $net $copy [wire_shapes [$net getWire]]]
@@ -470,14 +478,14 @@ proc count_markers {report} {
 # the nets that had no wires when it started; on postroute-i they left 184 markers between new and old nets
 # (shorts and end-of-line spacing on M2 and M3) that no new net could route around. The later passes rip up
 # the nets that the markers touch, old ones too, with the search-and-repair costs of the router's own
-# schedule, but never a clock net: its guides are set aside, and the router rips up no net without guides.
+# schedule, but never a clock net: route_incremental sets its guides aside, and the router rips up no net
+# without guides.
 # Each phase stops once clean, or once the markers have not fallen for four passes. A marker left on a routed
 # net stops the stage. ROUTE_END_ITER bounds the passes, for trials.
 proc route_changed_nets {stage routed} {
     if {[skip_detailed_route $stage]} return
     set reports $::build/reports
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
-    set guides [set_aside_clock_guides]
     detailed_route -single_step_dr \
         -output_drc $reports/${stage}_drc.rpt \
         -output_maze $::build/logs/${stage}_maze.log \
@@ -528,7 +536,6 @@ proc route_changed_nets {stage routed} {
         if {$markers == 0 || $pass == $limit} break
     }
     drt::step_end
-    restore_clock_guides $guides
 
     set report $reports/${stage}_drc.rpt
     set markers [count_markers $report]
@@ -553,10 +560,9 @@ proc route_changed_nets {stage routed} {
 }
 
 # Guides of every routed clock net, set aside for the route and put back after it.
-proc set_aside_clock_guides {} {
+proc set_aside_clock_guides {nets} {
     set saved {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    foreach net $nets {
         set guides {}
         foreach guide [$net getGuides] {
             lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
@@ -593,14 +599,17 @@ proc route_incremental {stage} {
         puts "$stage: every net keeps its wires, nothing to route"
         return
     }
-    set kept [keep_clock_wires]
+    set clock_nets [routed_clock_nets]
+    set kept [keep_clock_wires $clock_nets]
     puts "$stage: [dict size $routed] nets to route, $clock of them clock nets; [llength $kept] routed clock nets kept"
+    set guides [set_aside_clock_guides $clock_nets]
     set rules [lift_clock_rules]
     route_changed_nets $stage $routed
     foreach entry $rules {
         lassign $entry net rule
         $net setNonDefaultRule $rule
     }
+    restore_clock_guides $guides
     restore_clock_wires $kept
     set left [llength [unrouted_nets]]
     if {$left && ![skip_detailed_route $stage]} {

@@ -75,14 +75,14 @@ proc vt_capture_clock_buffers {path_end} {
         return $buffers
     }
 
-    # An SRAM names its clock pin clk; an endpoint without either has no capture clock to speed up.
-    set end [sta::sta_to_db_inst $instance]
-    set term [$end findITerm CLK]
-    if {$term eq "NULL"} { set term [$end findITerm clk] }
-    if {$term eq "NULL"} {
-        return $buffers
+    # The endpoint's clock pin is the input on a clock net (CLK on a register, clk on an SRAM); an endpoint
+    # without one has no capture clock to speed up.
+    set net NULL
+    foreach term [[sta::sta_to_db_inst $instance] getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+            set net [$term getNet]
+        }
     }
-    set net [$term getNet]
     while {$net ne "NULL"} {
         set driver ""
         foreach term [$net getITerms] {
