@@ -36,6 +36,7 @@ eco-b0-h     detailed route   +8.7      0           +0.6      0         0       
 route-i      detailed route   -115.0    -149        -6.9      0         0       32,519 um2, 55.6%
 postroute-i  detailed route   -25.9     -136        -5.2      0         0       32,519 um2, 55.7%
 close-i      detailed route   +5.3      0           +1.1      0         0       32,519 um2, 55.7%
+eco-b0-i     detailed route   +5.6      0           +1.3      0         0       32,519 um2, 56.3%
 ===========  ===============  ========  ==========  ========  ========  ======  ======================
 
 route-b's DRC figure is the first detailed-route pass; the run had not converged when it was stopped.
@@ -73,4 +74,7 @@ figure the router's after 22 passes of the route from the guides.
 route-i is the flow to detailed route on an empty build folder, with route-g's scripts; it repeats route-g's
 figures and pass counts. postroute-i is the post-route stage on it with the incremental route (third attempt,
 see its record); its timing is its extraction before the close stage's swaps, and its DRC figure the router's
-after 15 passes. close-i is the close stage on postroute-i; its timing is the close stage's own extraction.
+after 15 passes. close-i is the close stage on postroute-i; its timing is signoff-j's, equal to the close
+stage's own extraction. eco-b0-i is B0 on close-i with the incremental route (0b89b5c); its timing is
+signoff-j's at B0's 10 ps hold uncertainty, and its DRC figure the router's after 18 passes; signoff-j's
+routing check found 2 corner-spacing markers there (see its record).

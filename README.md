@@ -17,8 +17,9 @@ empty build folder, and release 1.0's B0 is routed again from the guides, clock 
 
 Release 1.1 is not made yet. Since release 1.0, the post-route stage and the B0 ECO route only the nets that
 they create or change and keep every other wire, the clock wires among them (see Incremental route in the
-plan). On an empty build folder, with these scripts, the flow gave (stage by stage, by make, not yet in one
-`make signoff`):
+plan). On an empty build folder (`build/flow` and `build/flow_b0`), with the scripts of 0b89b5c, the flow
+gave (stage by stage, by make, not yet in one `make signoff`; runs route-i, postroute-i, close-i and eco-b0-i,
+judged by signoff-j):
 
 - A0 (route-i, postroute-i, close-i): route-i repeats route-g; the post-route stage took 25 min (was 1 h
   29 min); setup +5.3 ps at SS and hold +1.1 ps at FF on the flow's extraction, data slew at most 275.1 ps.
@@ -43,8 +44,9 @@ closed by the same stage with its clock tree and registers kept.
 
 ## Targets and results
 
-The table gives release 1.0's figures. Those of close-i and eco-b0-i, built with the incremental route, are in
-`runs/postroute-i.rst` and `runs/eco-b0.rst`, and their sign-off run in `runs/signoff-j.rst`.
+The table gives release 1.0's figures. Those of close-i and eco-b0-i, built with the incremental route (scripts
+of 0b89b5c), are in `runs/postroute-i.rst` and `runs/eco-b0.rst`, and their sign-off run signoff-j, not recorded
+in `runs/signoff.csv`, in `runs/signoff-j.rst` with excerpts in `runs/signoff-j-excerpts.txt`.
 
 Figures are from the run named, built by make with the scripts of the commit named, in `build/flow_g` (A0)
 and `build/flow_g_b0` (B0): route-g with 7ec4ffc, postroute-h, close-h and eco-b0-h with 5b068e9. signoff-i
@@ -101,7 +103,12 @@ Closed:
   uncertainty, data slew at 240 ps, the frozen table against A0 (0 changes), the clocks, routing, DRC, LVS
   and the rest; instances touched and hold-buffer share by own scripts; its figures are recorded in
   `runs/signoff.csv`;
-- the hand-off views of both levels.
+- the hand-off views of both levels of release 1.0 (close-h and eco-b0-h);
+- since release 1.0: the cause of the router's failure on a routed database (`runs/postroute-i.rst`), the
+  incremental route of the post-route stage and the B0 ECO, with which B0 keeps every clock wire of A0
+  (eco-b0-i: 0 of 1,747 clock nets differ, `scripts/compare_wires.py`), one slew repair procedure with each
+  level's data slew limit read from its own SDC and the detoured-net repair stopping on a net over the
+  limit, and the hold-buffer count explained (the plan, B0 ECO: the resizer's summary resets its count).
 
 Open, and weaknesses that are known:
 
