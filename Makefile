@@ -137,10 +137,15 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 gds: $(BUILD)/final.gds
 
 # Whole sign-off runs on the A0 and B0 databases and GDS that this checkout builds, each with its own checks.
-# Every run and check goes ahead, and the target fails at the end if any of them failed.
+# The two sign-off runs go side by side (about 9 and 12 GB), each with its log under its level's logs/. Every
+# run and check goes ahead, and the target fails at the end if any of them failed.
 signoff: $(BUILD)/final.gds $(BUILD)/reports/final_summary.txt $(B0_BUILD)/final.gds $(B0_BUILD)/reports/final_summary.txt
-	$(call timed,$(BUILD),signoff) signoff run signoff/veery_pf.toml -D flow=$(notdir $(BUILD)) --out build/signoff/veery_pf || true
-	$(call timed,$(B0_BUILD),signoff) signoff run signoff/veery_pf_b0.toml -D flow=$(notdir $(BUILD)) -D b0=$(notdir $(B0_BUILD)) --out build/signoff/veery_pf_b0 || true
+	{ $(call timed,$(BUILD),signoff) signoff run signoff/veery_pf.toml -D flow=$(notdir $(BUILD)) \
+	    --out build/signoff/veery_pf > $(BUILD)/logs/signoff.log 2>&1 || true; } & \
+	{ $(call timed,$(B0_BUILD),signoff) signoff run signoff/veery_pf_b0.toml -D flow=$(notdir $(BUILD)) -D b0=$(notdir $(B0_BUILD)) \
+	    --out build/signoff/veery_pf_b0 > $(B0_BUILD)/logs/signoff.log 2>&1 || true; } & \
+	wait; \
+	tail -n 3 $(BUILD)/logs/signoff.log $(B0_BUILD)/logs/signoff.log
 	failed=""; \
 	$(MAKE) own_checks || failed="$$failed own_checks"; \
 	$(MAKE) own_checks_b0 || failed="$$failed own_checks_b0"; \
@@ -149,6 +154,9 @@ signoff: $(BUILD)/final.gds $(BUILD)/reports/final_summary.txt $(B0_BUILD)/final
 	        build/signoff/$$level/report.json $$level || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi
+
+# The kit's technology LEF, for the default wire widths that scripts/clock_neighbours.py reads.
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # The project's own checks on the built database, after a whole sign-off run has extracted the parasitics.
 # Every check runs, and the target fails at the end if any of them failed.
@@ -161,6 +169,7 @@ own_checks:
 	python3 scripts/scan_shift_sim.py $(BUILD)/final.v --chains $(BUILD)/scan_chains.json || failed="$$failed scan_shift"; \
 	python3 scripts/vt_share.py $(BUILD)/final.odb || failed="$$failed vt_share"; \
 	python3 scripts/hold_buffer_share.py $(BUILD)/final.def || failed="$$failed hold_buffer_share"; \
+	python3 scripts/clock_neighbours.py $(BUILD)/final.def --lef $(TECH_LEF) || failed="$$failed clock_neighbours"; \
 	if [ -z "$(SIGNOFF_SPEF)" ]; then \
 	    echo "own_checks: no extracted SPEF under build/signoff/veery_pf/parasitics"; \
 	    failed="$$failed clock_slew clock_figures"; \
@@ -221,6 +230,7 @@ own_checks_b0:
 	python3 scripts/xstate_sim.py $(B0_BUILD)/final.v || failed="$$failed xstate_netlist"; \
 	python3 scripts/scan_shift_sim.py $(B0_BUILD)/final.v --chains $(BUILD)/scan_chains.json || failed="$$failed scan_shift"; \
 	python3 scripts/vt_share.py $(B0_BUILD)/final.odb || failed="$$failed vt_share"; \
+	python3 scripts/clock_neighbours.py $(B0_BUILD)/final.def --lef $(TECH_LEF) || failed="$$failed clock_neighbours"; \
 	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=build/signoff/veery_pf/parasitics/SS.spef OUT=$(B0_BUILD)/reports/clock_latency_a0.txt \
 	    $(OPENROAD) scripts/clock_latency_diff.tcl || failed="$$failed clock_latency_a0"; \
 	CHECK_DB=$(B0_BUILD)/final.odb CHECK_SPEF=build/signoff/veery_pf_b0/parasitics/SS.spef OUT=$(B0_BUILD)/reports/clock_latency_b0.txt \

@@ -412,6 +412,11 @@ output, time-out).
      - Clock arrival (max rise, SS, func mode, propagated on the extracted SPEF) at every register and SRAM
        clock pin of one database, written to a file for ``compare_wires.py --latency``. Both levels are read
        with A0's func SDC, since B0's changes move no clock arrival.
+   * - ``scripts/clock_neighbours.py``
+     - Parallel run, layer by layer, of other nets' wire segments that lie closer to a clock net's wire
+       segment with the tree's non-default rule (not a taper) than the rule's spacing, read from a routed DEF
+       on A0 and on B0. It measures and does not judge: route-i gives 0 um, close-i 820.4 um and eco-b0-i
+       1,715.2 um. It fails only when it cannot read its inputs. Patches and via pads are left out.
    * - ``scripts/hold_buffer_share.py``
      - Hold-buffer area over the standard-cell area of a routed DEF, under 10%, on A0 and on B0 (A0's and
        the ECO's buffers together, with the ECO's counted apart). An instance with a hold buffer's name whose
@@ -454,8 +459,15 @@ and a clock net missing from B0. A generated pair of 110 MB DEFs with 70,000 net
 116 MB resident. ``clock_latency_diff.tcl`` stopped with ``clock_latency_diff: ... is missing`` on a missing
 database and on a missing SPEF. On a copy of the floorplan database (no clock tree yet) with a SPEF of one
 net, it wrote 8,947 register and 19 SRAM clock pins. The latency comparison failed on a file cut short,
-a line with one field too many and a file without pins. Neither script has been run on the routed A0 and B0
-databases yet.
+a line with one field too many and a file without pins. Both ran on close-i and eco-b0-i in signoff-j's
+own checks (``runs/signoff-j.rst``).
+
+``clock_neighbours.py`` failed on route-i's DEF cut at 50 MB, before the end of its NETS section::
+
+    clock_neighbours: FAIL: /tmp/cut.def: no NETS section or no END NETS
+
+On the whole DEF of route-i it measured 0 um on every layer, and 820.4 um on close-i's and 1,715.2 um on
+eco-b0-i's, mostly on M4 (583.0 and 1,232.1 um) and M5 (171.8 and 356.3 um).
 
 ``check_view_lib.tcl`` failed on a port list with one port renamed (one port missing and one pin that is
 no port), on a model cut off in its middle (a Liberty syntax error) and on an empty port list.

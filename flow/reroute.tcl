@@ -425,8 +425,9 @@ proc restore_clock_wires {kept} {
 # The tree builder gives the upper clock nets double spacing. The router writes a taper at each of their pins,
 # so that the pin stubs keep the default spacing, but it does not read the taper back: on route-i's database,
 # unchanged, its first pass found markers at those pins, and none with the rules taken off. The rules are
-# therefore taken off for the route and put back after it. New wires may then pass a clock wire at the
-# default spacing; the router's checker, which sign-off runs, does not judge the rules' spacing.
+# therefore taken off for the route and put back after it. The router's checker, which sign-off runs, does not
+# judge the rules' spacing, so new wires would then pass a clock wire at the default spacing; NEIGHBOUR TRACKS
+# below keeps them off.
 proc lift_clock_rules {} {
     set rules {}
     foreach net [[ord::get_db_block] getNets] {
@@ -436,6 +437,261 @@ proc lift_clock_rules {} {
         $net setNonDefaultRule NULL
     }
     return $rules
+}
+
+# NEIGHBOUR TRACKS
+# With the rules off, the router may run a new wire on the track next to a clock wire. On postroute-i and
+# eco-b0-i it did so over 833 um and 1,716 um beside the rule's wires, mostly on M4 and M5, which raised the
+# trunk's load (25.8 to 30.7 fF on clkbuf_0_core_clk's net in B0) and its slew and latency. route-i has no such
+# wire away from the tapers. So, for the route, each segment of a rule's wire on M3 and above, away from its
+# tapers, gets a routing obstruction of the wire's width on the track beside it on each side, as if a wire lay
+# there: new wires then keep the rule's double spacing from it, as the rule itself would make them. An
+# obstruction reaches past the segment's ends by the rule's spacing and a wire width, so that a new wire or
+# patch does not end just past a clock wire's end either (eco-b0-i's two corner-spacing markers). It is cut
+# wherever any wire or via of the database, or a macro, comes within the layer's spacing of it (twice that
+# along the track), so that it never crowds an existing shape. M1 and M2 carry the pin stubs and keep no
+# obstruction. The obstructions are removed after the route.
+proc wire_op_names {} {
+    if {![info exists ::wire_ops]} {
+        foreach op {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+            dict set ::wire_ops [set odb::dbWireDecoder_$op] $op
+        }
+    }
+    return $::wire_ops
+}
+
+# Segments of a net's wire that carry its rule: {layer xlo ylo xhi yhi}, extensions included. A path without
+# the rule (a taper) gives none; on a net without a rule, every segment counts. Any opcode that is not read
+# here stops the stage.
+proc ruled_segments {net} {
+    set every [expr {[$net getNonDefaultRule] eq "NULL"}]
+    set ops [wire_op_names]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set segments {}
+    set layer NULL
+    set ruled 0
+    set last {}
+    while {1} {
+        set op [dict get $ops [$decoder next]]
+        switch -- $op {
+            END_DECODE break
+            PATH {
+                set layer [$decoder getLayer]
+                set width [$layer getWidth]
+                set ruled $every
+                set last {}
+            }
+            RULE {
+                set ruled 1
+                set width [[$decoder getRule] getWidth]
+            }
+            POINT - POINT_EXT {
+                if {$op eq "POINT"} {
+                    lassign [$decoder getPoint] x y
+                    set ext [expr {$width / 2}]
+                } else {
+                    lassign [$decoder getPoint_ext] x y ext
+                }
+                if {$ruled && [llength $last]} {
+                    lassign $last lx ly lext
+                    set half [expr {$width / 2}]
+                    if {$lx == $x} {
+                        set box [list [expr {$x - $half}] [expr {min($ly, $y) - ($ly <= $y ? $lext : $ext)}] \
+                            [expr {$x + $half}] [expr {max($ly, $y) + ($ly <= $y ? $ext : $lext)}]]
+                    } elseif {$ly == $y} {
+                        set box [list [expr {min($lx, $x) - ($lx <= $x ? $lext : $ext)}] [expr {$y - $half}] \
+                            [expr {max($lx, $x) + ($lx <= $x ? $ext : $lext)}] [expr {$y + $half}]]
+                    } else {
+                        error "[$net getName]: diagonal wire segment"
+                    }
+                    lappend segments [list [$layer getName] {*}$box]
+                }
+                set last [list $x $y $ext]
+            }
+            TECH_VIA - VIA {
+                set via [expr {$op eq "TECH_VIA" ? [$decoder getTechVia] : [$decoder getVia]}]
+                set bottom [$via getBottomLayer]
+                set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+                set width [$layer getWidth]
+                set ruled $every
+                if {[llength $last]} { lset last 2 [expr {$width / 2}] }
+            }
+            RECT - ITERM - BTERM {}
+            default {
+                error "[$net getName]: wire opcode $op is not read"
+            }
+        }
+    }
+    return $segments
+}
+
+proc guard_layers {} {
+    set layers {}
+    set tech [[ord::get_db] getTech]
+    set low [[$tech findLayer M3] getRoutingLevel]
+    set high [[$tech findLayer $::max_routing_layer] getRoutingLevel]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set level [$layer getRoutingLevel]
+        if {$level >= $low && $level <= $high} { dict set layers [$layer getName] $layer }
+    }
+    return $layers
+}
+
+# Obstructions beside the rule's wires of the given nets; returns them.
+proc guard_clock_tracks {nets} {
+    set block [ord::get_db_block]
+    set layers [guard_layers]
+    set cell 1000                       ;# bucket size, dbu
+    # Strips: layer, horizontal, the span across the track and the span along it.
+    set strips {}
+    foreach net $nets {
+        foreach segment [ruled_segments $net] {
+            lassign $segment name x1 y1 x2 y2
+            if {![dict exists $layers $name]} continue
+            set layer [dict get $layers $name]
+            set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+            if {$horizontal != (($x2 - $x1) > ($y2 - $y1))} continue
+            set pitch [$layer getPitch]
+            set width [$layer getWidth]
+            set reach [expr {2 * ([$layer getSpacing] + $width)}]
+            lassign [expr {$horizontal ? [list $x1 $x2 $y1 $y2] : [list $y1 $y2 $x1 $x2]}] a1 a2 p1 p2
+            foreach side {-1 1} {
+                lappend strips [list $name $horizontal [expr {$p1 + $side * $pitch}] [expr {$p2 + $side * $pitch}] \
+                    [expr {$a1 - $reach}] [expr {$a2 + $reach}]]
+            }
+        }
+    }
+    set buckets {}
+    set index 0
+    foreach strip $strips {
+        lassign $strip name horizontal p1 p2 a1 a2
+        lassign [expr {$horizontal ? [list $a1 $p1 $a2 $p2] : [list $p1 $a1 $p2 $a2]}] x1 y1 x2 y2
+        for {set bx [expr {$x1 / $cell}]} {$bx <= $x2 / $cell} {incr bx} {
+            for {set by [expr {$y1 / $cell}]} {$by <= $y2 / $cell} {incr by} {
+                dict lappend buckets $name,$bx,$by $index
+            }
+        }
+        incr index
+    }
+    # Cuts: every wire and via of the database on these layers (a via's box on both its layers), and the
+    # macros, on the layers that their pins and obstructions use.
+    set cuts [lrepeat [llength $strips] {}]
+    set shapes {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        set walk [odb::dbWirePathItr]
+        $walk begin [$net getWire]
+        while {[$walk getNextPath $path]} {
+            while {[$walk getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                set box [$shape getBox]
+                set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set point [odb::dbWirePathShape_point_get $path_shape]
+                    set x [$point getX]
+                    set y [$point getY]
+                    foreach via_box [$via getBoxes] {
+                        set layer [$via_box getTechLayer]
+                        if {$layer eq "NULL" || ![dict exists $layers [$layer getName]]} continue
+                        lappend shapes [list [$layer getName] [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
+                            [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]
+                    }
+                } else {
+                    set name [[$shape getTechLayer] getName]
+                    if {[dict exists $layers $name]} { lappend shapes [list $name {*}$corners] }
+                }
+            }
+        }
+    }
+    set margin 500                      ;# dbu around a macro
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach name {M3 M4} {
+            if {![dict exists $layers $name]} continue
+            lappend shapes [list $name [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    foreach shape $shapes {
+        lassign $shape name x1 y1 x2 y2
+        set layer [dict get $layers $name]
+        set spacing [$layer getSpacing]
+        set seen {}
+        for {set bx [expr {($x1 - 2 * $spacing) / $cell}]} {$bx <= ($x2 + 2 * $spacing) / $cell} {incr bx} {
+            for {set by [expr {($y1 - 2 * $spacing) / $cell}]} {$by <= ($y2 + 2 * $spacing) / $cell} {incr by} {
+                if {![dict exists $buckets $name,$bx,$by]} continue
+                foreach index [dict get $buckets $name,$bx,$by] {
+                    if {[dict exists $seen $index]} continue
+                    dict set seen $index 1
+                    lassign [lindex $strips $index] - horizontal p1 p2 a1 a2
+                    lassign [expr {$horizontal ? [list $x1 $x2 $y1 $y2] : [list $y1 $y2 $x1 $x2]}] s1 s2 q1 q2
+                    if {max($q1 - $p2, $p1 - $q2) >= $spacing} continue
+                    if {$s2 + 2 * $spacing <= $a1 || $s1 - 2 * $spacing >= $a2} continue
+                    lset cuts $index [concat [lindex $cuts $index] [list [list [expr {$s1 - 2 * $spacing}] [expr {$s2 + 2 * $spacing}]]]]
+                }
+            }
+        }
+    }
+    # Pieces left after the cuts, at least a wire width long, each made an obstruction.
+    set guards {}
+    set length {}
+    set index 0
+    foreach strip $strips {
+        lassign $strip name horizontal p1 p2 a1 a2
+        set layer [dict get $layers $name]
+        set shortest [$layer getWidth]
+        set pieces [list [list $a1 $a2]]
+        foreach cut [lsort -integer -index 0 [lindex $cuts $index]] {
+            lassign $cut c1 c2
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece b1 b2
+                if {$c2 <= $b1 || $c1 >= $b2} { lappend kept $piece; continue }
+                if {$c1 > $b1} { lappend kept [list $b1 $c1] }
+                if {$c2 < $b2} { lappend kept [list $c2 $b2] }
+            }
+            set pieces $kept
+        }
+        foreach piece $pieces {
+            lassign $piece b1 b2
+            if {$b2 - $b1 < $shortest} continue
+            lassign [expr {$horizontal ? [list $b1 $p1 $b2 $p2] : [list $p1 $b1 $p2 $b2]}] x1 y1 x2 y2
+            lappend guards [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+            dict incr length $name [expr {$b2 - $b1}]
+        }
+        incr index
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set text {}
+    dict for {name total} $length { lappend text [format "%s %.1f um" $name [expr {double($total) / $dbu}]] }
+    puts "neighbour tracks: [llength $guards] obstructions from [llength $strips] strips beside [llength $nets] clock nets' wires ([join $text {, }])"
+    return $guards
+}
+
+# The nets from the clock ports to the roots of the trees carry no rule, but a wire added beside them slows the
+# root's input (eco-b0-i: the net into clkbuf_0_core_clk from 27.9 to 29.2 fF, and 128.0 ps at its pin at SS).
+proc clock_port_nets {} {
+    set nets {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        if {[$net getNonDefaultRule] ne "NULL"} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc remove_guards {guards} {
+    foreach guard $guards {
+        odb::dbObstruction_destroy $guard
+    }
 }
 
 # Every net on a register or clock-gate clock pin must be a clock net, or keep_clock_wires would miss it.
@@ -603,8 +859,14 @@ proc route_incremental {stage} {
     set kept [keep_clock_wires $clock_nets]
     puts "$stage: [dict size $routed] nets to route, $clock of them clock nets; [llength $kept] routed clock nets kept"
     set guides [set_aside_clock_guides $clock_nets]
+    set obstructions [llength [[ord::get_db_block] getObstructions]]
     set rules [lift_clock_rules]
+    set guards [guard_clock_tracks [concat [lmap entry $rules {lindex $entry 0}] [clock_port_nets]]]
     route_changed_nets $stage $routed
+    remove_guards $guards
+    if {[llength [[ord::get_db_block] getObstructions]] != $obstructions} {
+        error "$stage: [llength [[ord::get_db_block] getObstructions]] obstructions after the route, $obstructions before"
+    }
     foreach entry $rules {
         lassign $entry net rule
         $net setNonDefaultRule $rule
