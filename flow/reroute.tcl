@@ -770,15 +770,27 @@ proc route_changed_nets {stage routed} {
     }
 
     set pass 0
+    set ::pin_access_stops 0
     foreach phase [list $first $later] {
         set best -1
         set stalled 0
         set run 0
         foreach arguments $phase {
             if {$pass == $limit} break
-            drt::step_dr {*}$arguments
+            # A pass stops with DRT-1231 when a tile holds a pin of a net that it routes but none of the pin's
+            # access points (postroute-j, pass 2, tile offset -5: u_region_table.entry_tag[1763]$_DFF_P_/D).
+            # The route then goes on with the next pass, whose tiles have other edges, and the markers that
+            # it counts judge the result as for any pass. Any other error stops the stage.
+            set kind [expr {[lindex $arguments 7] == $drc ? "repair" : "incremental"}]
+            if {[catch {drt::step_dr {*}$arguments} message options]} {
+                if {![string match *DRT-1231* $message]} {
+                    return -options $options $message
+                }
+                incr ::pin_access_stops
+                set kind "$kind, cut short by DRT-1231"
+            }
             set markers [drt::detailed_route_num_drvs]
-            puts "$stage: pass $pass ([expr {[lindex $arguments 7] == $drc ? "repair" : "incremental"}]), $markers markers"
+            puts "$stage: pass $pass ($kind), $markers markers"
             incr pass
             incr run
             if {$markers == 0} break
@@ -808,7 +820,7 @@ proc route_changed_nets {stage routed} {
             }
         }
     }
-    puts "$stage: $markers DRC markers after $pass passes, $on_routed of them on nets that this stage routed"
+    puts "$stage: $markers DRC markers after $pass passes ($::pin_access_stops cut short by DRT-1231), $on_routed of them on nets that this stage routed"
     if {$on_routed} {
         error "$stage: $on_routed router markers on the nets that it routed; see ${stage}_drc.rpt"
     }
