@@ -719,10 +719,24 @@ clock nets included, and in some passes every net of a marked tile. Most of thes
 clock nets with a non-default rule. The router writes a taper at each such pin, so that the pin stub keeps
 the default spacing, but it does not read the taper back, and so it applies the rule's double spacing at
 the pins. Taking the rules off the nets clears those markers (see the run record of postroute-i), so the
-stages take them off while they route and put them back afterwards. A new wire may then run beside a clock
-wire at the default spacing. On eco-b0-i that moved ``core_clk``'s arrival by about 9 ps at nearly every
+stages take them off while they route and put them back afterwards. Without the rule a new wire may run beside
+a clock wire at the default spacing: on eco-b0-i new wires ran within the rule's spacing of the rule's wires
+over 1,715 um, mostly on M4 and M5, which moved ``core_clk``'s arrival by about 9 ps at nearly every
 register, through coupling on the top nets of the tree, and sign-off found two corner-spacing markers between
-kept clock wires and new wires, which the route had not reported. Both are open.
+kept clock wires and new wires, which the route had not reported.
+
+For the route, each segment of a rule's wire on M3 and above, away from its tapers, and every segment of the
+clock port nets there, therefore gets a routing obstruction of the wire's width on the track beside it on
+each side, as if a wire lay there (NEIGHBOUR TRACKS in ``flow/reroute.tcl``). New wires then keep at least
+the rule's double spacing from it. An obstruction reaches past the segment's end by twice the spacing and
+the width, so that no new wire or patch ends just past a clock wire's end on the next track, which is where
+eco-b0-i's corner-spacing markers lay. It is cut wherever a wire or via of the database, or a macro, comes
+within the layer's spacing of it, so it crowds no existing shape. M1 and M2, which carry the pin stubs, keep
+none. On route-i the obstructions cover 12.8 mm of track on M3 to M7; they are removed after the route, and
+the stage stops if any is left. ``scripts/clock_neighbours.py`` measures the result: on postroute-j no other
+net comes within the rule's spacing on M3 to M7 (5.8 um on M2, against 820.4 um over all layers on
+postroute-i). The route reports a few markers between an obstruction's end and a clock wire (seven on
+postroute-j), which no pass can clear and which go with the obstructions.
 
 The incremental passes cannot move an old net, and on postroute-i they left markers between new and old nets
 that no new net could route around. The passes after them therefore rip up the nets that a marker touches,

@@ -325,6 +325,76 @@ proc move_clock_leaves {target_ps min_distance_um} {
     return $moved
 }
 
+# CLOCK TREE SLEW
+# The project's own check allows 120 ps at every pin of the clock trees, at SS and FF (the SDC's clock-path
+# limit). The incremental route keeps route-i's clock wires, and there the far sink of clknet_leaf_30_core_clk,
+# a BUFx12 that drives six SRAM clock chains, a delay chain and two read gates over 65 x 30 um, reads 124.4 ps
+# at SS (u_pattern_table.g_read_gate[1].u_clock_gate.u_icg_5/CLK, postroute-j). The wire sets most of it: an
+# SLVT twin of the same buffer gives 120.0 ps, a BUFx16f 117.4 ps and a BUFx24 114.0 ps on the same wire.
+# Each clock net with an input pin over the target at either corner therefore gets its driver, if a buffer,
+# resized through the stronger buffers of the list below, in that order, on the net's extracted wire, until
+# every pin of the net is under the target; the strongest is kept if none gets there, and the stage reports
+# it. A resized cell's nets lose their wires in the incremental global route and are routed again, so the
+# figure after the route is the close stage's and the own check's.
+set clock_driver_masters {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_SL}
+
+proc clock_net_slew {net} {
+    set worst 0.0
+    set worst_pin ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+        if {$pin eq ""} continue
+        set slew [pin_slew $pin]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    return [list $worst $worst_pin]
+}
+
+# Returns the resized drivers.
+proc resize_clock_drivers {stage target_ps} {
+    set order $::clock_driver_masters
+    set resized {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+        lassign [clock_net_slew $net] before pin
+        if {$before <= $target_ps} continue
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            puts [format "%s: clock net %s at %.1f ps at %s has no buffer driver to resize" $stage [$net getName] $before $pin]
+            continue
+        }
+        set original [$driver getMaster]
+        set start [lsearch -exact $order [$original getName]]
+        set best [list $before $original]
+        foreach name [lrange $order [expr {$start + 1}] end] {
+            set master [[ord::get_db] findMaster $name]
+            if {$master eq "NULL"} { error "$stage: no master $name" }
+            $driver swapMaster $master
+            set slew [lindex [clock_net_slew $net] 0]
+            if {$slew < [lindex $best 0]} { set best [list $slew $master] }
+            if {$slew <= $target_ps} break
+        }
+        lassign $best after master
+        $driver swapMaster $master
+        if {$master eq $original} {
+            puts [format "%s: clock net %s at %.1f ps at %s, no stronger buffer helps" $stage [$net getName] $before $pin]
+            continue
+        }
+        lappend resized $driver
+        puts [format "%s: clock net %s at %.1f ps at %s, driver %s from %s to %s, %.1f ps on the same wire%s" \
+            $stage [$net getName] $before $pin [$driver getName] [$original getName] [$master getName] $after \
+            [expr {$after > $target_ps ? ", still over the target" : ""}]]
+    }
+    return $resized
+}
+
 # LOCKING
 # Every placed cell that the repair left alone is locked for legalization and released after it.
 proc lock_unchanged {changed} {
@@ -461,9 +531,10 @@ proc wire_op_names {} {
 }
 
 # Segments of a net's wire that carry its rule: {layer xlo ylo xhi yhi}, extensions included. A path without
-# the rule (a taper) gives none; on a net without a rule, every segment counts. Any opcode that is not read
-# here stops the stage.
+# the rule (a taper) gives none; on a net without a rule, every segment counts, and a net without a wire (one
+# that this stage routes) gives none. Any opcode that is not read here stops the stage.
 proc ruled_segments {net} {
+    if {[$net getWire] eq "NULL"} { return {} }
     set every [expr {[$net getNonDefaultRule] eq "NULL"}]
     set ops [wire_op_names]
     set decoder [odb::dbWireDecoder]
