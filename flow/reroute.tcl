@@ -807,8 +807,11 @@ proc count_markers {report} {
 # the nets that the markers touch, old ones too, with the search-and-repair costs of the router's own
 # schedule, but never a clock net: route_incremental sets its guides aside, and the router rips up no net
 # without guides.
-# Each phase stops once clean, or once the markers have not fallen for four passes. A marker left on a routed
-# net stops the stage. ROUTE_END_ITER bounds the passes, for trials.
+# The incremental phase stops once clean, or once the markers have not fallen for four passes; the repair
+# phase runs to its end unless clean, since the few markers between the neighbour-track obstructions' ends and
+# clock wires (NEIGHBOUR TRACKS) never clear, and on eco-b0-k the four-pass rule ended it at those 7 and one
+# M2 spacing marker on a routed net against an SRAM, before the passes at four and eight times the costs ran.
+# A marker left on a routed net stops the stage. ROUTE_END_ITER bounds the passes, for trials.
 proc route_changed_nets {stage routed} {
     if {[skip_detailed_route $stage]} return
     set reports $::build/reports
@@ -842,7 +845,7 @@ proc route_changed_nets {stage routed} {
 
     set pass 0
     set ::pin_access_stops 0
-    foreach phase [list $first $later] {
+    foreach phase_name {incremental repair} phase [list $first $later] {
         set best -1
         set stalled 0
         set run 0
@@ -868,7 +871,7 @@ proc route_changed_nets {stage routed} {
             if {$best < 0 || $markers < $best} {
                 set best $markers
                 set stalled 0
-            } elseif {[incr stalled] >= 4 && $run > 3} {
+            } elseif {[incr stalled] >= 4 && $run > 3 && $phase_name eq "incremental"} {
                 break
             }
         }
