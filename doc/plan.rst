@@ -680,9 +680,18 @@ Post-route repair
 
 The post-route stage (``flow/postroute.tcl``, ``make postroute``) reads the detailed route and its extraction.
 A route that meets every limit is kept as it is. Otherwise the stage moves clock leaf buffers whose register
-pins are over 55 ps, repairs slew and capacitance, then setup at SS and hold at FF and SS, then slew once more,
+pins are over 55 ps, resizes the buffer that drives any clock net with a pin over 115 ps at either corner
+(the own clock slew check allows 120 ps; below), repairs slew and capacitance, then setup at SS and hold at FF and SS, then slew once more,
 legalizes the new and resized cells with every other cell locked, and routes the nets that the repair
 created or changed (see Incremental route). It saves its database before fill; the close stage fills it.
+
+Since the stage keeps the route's clock wires, a clock pin that the route leaves over the own check's limit
+stays so unless the stage changes the tree. On route-i's wires the far read gate of
+``clknet_leaf_30_core_clk``, a BUFx12 with six SRAM clock chains, a delay chain and two read gates over
+65 x 30 um, read 124.4 ps at SS (close-j). On that extracted wire a BUFx24 gives 114.0 ps, so the stage tries
+BUFx12f, BUFx16f, BUFx24 and BUFx24 in SLVT in that order until every pin of the net is under 115 ps, and the
+resized cell's nets are routed again. postroute-k made that net's driver a BUFx24, and close-k reads 110.5 ps
+there (``runs/postroute-j.rst``). A net driven by a port or a gate is reported and left.
 
 Slew and capacitance are repaired to 20% under the constraints' limits. At 10% (postroute-g) the new route
 took two nets that the repair had left under 300 ps to 319.8 ps, because the route, then a route from the

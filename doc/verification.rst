@@ -469,6 +469,12 @@ own checks (``runs/signoff-j.rst``).
 On the whole DEF of route-i it measured 0 um on every layer, and 820.4 um on close-i's and 1,715.2 um on
 eco-b0-i's, mostly on M4 (583.0 and 1,232.1 um) and M5 (171.8 and 356.3 um).
 
+The incremental route (``route_incremental`` in ``flow/reroute.tcl``) stops when its neighbour-track
+obstructions do not all go after the route. On a small routed case of the kit with three clock nets under a
+non-default rule (42 obstructions), a copy of the removal that leaves the first obstruction behind stopped it::
+
+    inc14: 1 obstructions after the route, 0 before
+
 ``check_view_lib.tcl`` failed on a port list with one port renamed (one port missing and one pin that is
 no port), on a model cut off in its middle (a Liberty syntax error) and on an empty port list.
 ``pin_map.py`` failed on a DEF whose PINS section declares one pin more than it holds, and on a file without

@@ -810,7 +810,8 @@ proc count_markers {report} {
 # The incremental phase stops once clean, or once the markers have not fallen for four passes; the repair
 # phase runs to its end unless clean, since the few markers between the neighbour-track obstructions' ends and
 # clock wires (NEIGHBOUR TRACKS) never clear, and on eco-b0-k the four-pass rule ended it at those 7 and one
-# M2 spacing marker on a routed net against an SRAM, before the passes at four and eight times the costs ran.
+# M2 spacing marker on a routed net against an SRAM, after two of the passes at four times the costs and
+# before those at eight times.
 # A marker left on a routed net stops the stage. ROUTE_END_ITER bounds the passes, for trials.
 proc route_changed_nets {stage routed} {
     if {[skip_detailed_route $stage]} return

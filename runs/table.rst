@@ -37,6 +37,12 @@ route-i      detailed route   -115.0    -149        -6.9      0         0       
 postroute-i  detailed route   -25.9     -136        -5.2      0         0       32,519 um2, 55.7%
 close-i      detailed route   +5.3      0           +1.1      0         0       32,519 um2, 55.7%
 eco-b0-i     detailed route   +5.6      0           +1.3      0         0       32,519 um2, 56.3%
+postroute-j  detailed route   -29.9     -140        -4.7      0         7       32,519 um2, 55.7%
+close-j      detailed route   +8.8      0           +1.2      0         7       32,519 um2, 55.7%
+eco-b0-j     detailed route   +7.9      0           +1.6      0         7       32,519 um2, 56.3%
+postroute-k  detailed route   -26.8     -133        -4.7      0         7       32,519 um2, 55.7%
+close-k      detailed route   +6.9      0           +1.3      0         7       32,519 um2, 55.7%
+eco-b0-k     detailed route   n/a       n/a         n/a       0         8       32,519 um2, n/a
 ===========  ===============  ========  ==========  ========  ========  ======  ======================
 
 route-b's DRC figure is the first detailed-route pass; the run had not converged when it was stopped.
@@ -78,3 +84,14 @@ after 15 passes. close-i is the close stage on postroute-i; its timing is signof
 stage's own extraction. eco-b0-i is B0 on close-i with the incremental route (0b89b5c); its timing is
 signoff-j's at B0's 10 ps hold uncertainty, and its DRC figure the router's after 18 passes; signoff-j's
 routing check found 2 corner-spacing markers there (see its record).
+
+postroute-j adds the neighbour-track obstructions and the handling of DRT-1231 (cbe4ec7) to postroute-i's
+stage on route-i; its timing is its extraction before the close stage's swaps, and its DRC figure the
+router's after 19 passes: 7 markers between an obstruction's end and a clock wire, on no routed net, which go
+with the obstructions. close-j is its close stage and eco-b0-j B0 on close-j (27 passes, the same 7 markers);
+their timing is the flow's extraction, not judged by a sign-off run. postroute-k adds the resize of a clock
+buffer over the clock slew target (e714a5c); close-k is its close stage, with signoff-k's timing. eco-b0-k,
+B0 on close-k with e714a5c, stopped at the end of its route with 8 markers, one of them (M2 spacing against an
+SRAM) on a net that it routed; eco-b0-l is the same ECO with the repair phase run to its end (0154652), with
+signoff-k's timing at B0's 10 ps hold uncertainty. Their records are in ``runs/postroute-j.rst``.
+
