@@ -7,7 +7,7 @@ to two requests a cycle to the L2 miss queue, and its tuning registers and count
 slave on the fabric clock. The block `veery_pf` is one flat level of about 68,000 cells and 16 SRAM macros,
 implemented in ASAP7 for 850 MHz (1.176 ns at SS, 0.63 V, 100 C) on a 4:1 die of 371.520 x 92.880 um.
 
-![routed layout of B0 (eco-b0-i)](runs/eco-b0-i.png)
+![routed layout of A0 (close-k)](runs/close-k.png)
 
 **Release 1.0 is commit 2d16241**, and it signs both levels off: a whole `signoff run` gives **SIGNOFF PASS**
 for A0 (`veery_pf`, close-h) and for B0 (`veery_pf_b0`, eco-b0-h), the project's own scripts pass on both
@@ -16,24 +16,34 @@ build cache whose stamps matched every stage: no single make has rebuilt both le
 empty build folder, and release 1.0's B0 is routed again from the guides, clock nets included.
 
 Release 1.1 is not made yet. Since release 1.0, the post-route stage and the B0 ECO route only the nets that
-they create or change and keep every other wire, the clock wires among them (see Incremental route in the
-plan). On an empty build folder (`build/flow` and `build/flow_b0`), with the scripts of 0b89b5c, the flow
-gave (stage by stage, by make, not yet in one `make signoff`; runs route-i, postroute-i, close-i and eco-b0-i,
-judged by signoff-j):
+they create or change and keep every other wire, the clock wires among them, and while they route, new wires
+are kept at the clock tree's double spacing by obstructions on the tracks beside the clock wires (see
+Incremental route in the plan). The post-route stage also resizes a clock buffer whose net is over the clock
+slew target. From route-i's database (an empty build folder, the session before), with the scripts of
+e714a5c, built stage by stage by make and judged by signoff-k (`runs/postroute-j.rst`, `runs/signoff-k.rst`):
 
-- A0 (route-i, postroute-i, close-i): route-i repeats route-g; the post-route stage took 25 min (was 1 h
-  29 min); setup +5.3 ps at SS and hold +1.1 ps at FF on the flow's extraction, data slew at most 275.1 ps.
-- B0 (eco-b0-i): every clock wire of A0 kept (own comparison: 0 of 1,747 clock nets differ), 4.38% of the
-  signal nets rewired; setup +5.6 ps at SS, hold +1.3 ps at FF at the 10 ps uncertainty, data slew at most
-  229.3 ps against 240 ps; the ECO touched 1.70% of A0's instances, hold buffers are 1.72% of cell area. The
-  ECO stage took 50 min (was 2 h 20 min).
+- A0 (postroute-k, close-k, scripts of e714a5c): **SIGNOFF PASS** (signoff-k, 29 checks passed, record among
+  them) and every own script passes. Setup +6.9 ps at SS, +143.3 ps at TT and +192.2 ps at FF, hold +3.5 ps
+  at SS and +1.3 ps at FF; register skew 58.8 ps and port skew 25.0 ps at SS (close-i 104.3 and 52.7 ps). The
+  post-route stage resized `clkbuf_leaf_30_core_clk` to BUFx24, and the own clock slew check passes (110.5 ps
+  at worst, at SS); no other net's wire lies within the double spacing of a clock wire on M3 to M7 (7.6 um on
+  M2, against 820.4 um on close-i). close-k is a build of e714a5c; from 0154652 the incremental route's
+  repair phase runs its whole schedule, so a build of the current scripts routes A0 again.
+- B0: eco-b0-k (e714a5c) stopped at the end of its route with one marker on a net that it routed (M2 spacing
+  against an SRAM), after its repair phase had ended on the four-pass rule; eco-b0-l (0154652, the repair phase
+  run to its end) had not ended its route when these records were written, so B0 has no result and no sign-off run
+  with these scripts: the first run of eco-b0-l was stopped by the kernel for memory while A0's sign-off run
+  shared the machine, and the second started too late in this session. eco-b0-j, the ECO on close-j with
+  cbe4ec7, kept every clock wire (0 of 1,747 differ), rewired 4.72% of the signal nets, moved `core_clk`'s
+  arrival by at most +3.2 ps (eco-b0-i +11.8 ps) and left 20.1 um of new wire within the rule's spacing
+  (eco-b0-i 1,715.2 um), on the flow's extraction; its own clock slew check failed only at the gate that
+  e714a5c mends.
 
-signoff-j (`runs/signoff-j.rst`) gives SIGNOFF PASS for close-i, but the own clock slew check fails there (2
-pins over 120 ps at SS, worst 124.5 ps), and SIGNOFF FAIL for eco-b0-i on routing (2 corner-spacing markers on
-M4 between a kept clock wire and a new ECO wire), where the own clock slew check fails too (128.0 ps at the
-clock root's input at SS). These stand in `signoff/pending`; neither level of this build is signed off. close-i also keeps route-i's clock
-wires, where close-h's were routed again, and its register and port skew at SS read 104.3 and 52.7 ps
-(close-h 87.1 and 26.0 ps, limit on port skew 58.8 ps).
+Neither level of this build is a release. No single `make signoff` has yet rebuilt both levels from
+synthesis on an empty build folder with these scripts: two were started in this session and stopped, the
+first (d3cba17) in its hold stage, when the post-route stage's trial on the build cache stopped on the
+router's DRT-1231, and the second (cbe4ec7) at the start of its detailed route, when the trial's close stage
+still missed the own clock slew check at one gate, which e714a5c mends (`runs/postroute-j.rst`).
 
 The RTL is frozen (commit 41f4f77) with one change since, a register stage in the issue queue's duplicate
 compare. A0 is route-g's placement and tree, routed clean in 9 passes, repaired on its extraction with slew
@@ -46,7 +56,9 @@ closed by the same stage with its clock tree and registers kept.
 
 The table gives release 1.0's figures. Those of close-i and eco-b0-i, built with the incremental route (scripts
 of 0b89b5c), are in `runs/postroute-i.rst` and `runs/eco-b0.rst`, and their sign-off run signoff-j, not recorded
-in `runs/signoff.csv`, in `runs/signoff-j.rst` with excerpts in `runs/signoff-j-excerpts.txt`.
+in `runs/signoff.csv`, in `runs/signoff-j.rst` with excerpts in `runs/signoff-j-excerpts.txt`. Those of close-k
+and eco-b0-k (scripts of e714a5c) are in `runs/postroute-j.rst`, and their sign-off run signoff-k, not
+recorded in `runs/signoff.csv` either, in `runs/signoff-k.rst`.
 
 Figures are from the run named, built by make with the scripts of the commit named, in `build/flow_g` (A0)
 and `build/flow_g_b0` (B0): route-g with 7ec4ffc, postroute-h, close-h and eco-b0-h with 5b068e9. signoff-i
@@ -108,7 +120,11 @@ Closed:
   incremental route of the post-route stage and the B0 ECO, with which B0 keeps every clock wire of A0
   (eco-b0-i: 0 of 1,747 clock nets differ, `scripts/compare_wires.py`), one slew repair procedure with each
   level's data slew limit read from its own SDC and the detoured-net repair stopping on a net over the
-  limit, and the hold-buffer count explained (the plan, B0 ECO: the resizer's summary resets its count).
+  limit, and the hold-buffer count explained (the plan, B0 ECO: the resizer's summary resets its count);
+- since release 1.0, too: the obstructions that keep new wires at the clock rule's spacing while the rule is
+  off (`runs/postroute-j.rst`; eco-b0-i's two corner-spacing markers and its coupling on the clock trunk),
+  measured by `scripts/clock_neighbours.py` in both levels' own scripts, and the post-route stage's resize of
+  a clock buffer whose net is over the clock slew target.
 
 Open, and weaknesses that are known:
 
@@ -117,30 +133,35 @@ Open, and weaknesses that are known:
   setup and +1 ps of hold, and B0's worst hold endpoint (the bank-1 way-0 pattern macro's `wd_in[4]`) had no
   swap left that helped, so B0's +0.6 ps is under that target;
 - one leaf buffer (`clkbuf_leaf_30_core_clk`) carries the heads of all six bank-1 SRAM clock chains and two
-  read gates over 65 x 30 um (118.3 ps at the far gate's clock pin at SS, own check, against 120 ps); the
-  SRAM chains need a branch of their own, not yet written, and B0's worst hold endpoint is captured through
-  that chain;
-- the post-route stage and the B0 ECO now route only the nets that they create or change, keep every other
-  wire and put every routed clock net's wire back as it was (see Incremental route in the plan and
-  `runs/postroute-i.rst`). While they route, the clock nets' non-default rules (double spacing) are taken off,
-  since the router misreads them on a routed database, so a new wire may pass a clock wire at the default
-  spacing;
+  read gates over 65 x 30 um. On route-i's wire the far gate's clock pin read 124.4 ps at SS (close-j), so
+  the post-route stage now makes it a BUFx24 (110.5 ps on close-k, own check on the flow's extraction). The
+  SRAM chains still need a branch of their own, not yet written;
+- the post-route stage and the B0 ECO route only the nets that they create or change, keep every other wire
+  and put every routed clock net's wire back as it was (see Incremental route in the plan,
+  `runs/postroute-i.rst` and `runs/postroute-j.rst`). While they route, the clock nets' non-default rules
+  are taken off, since the router misreads them on a routed database; obstructions on the neighbouring tracks
+  keep new wires at the rule's spacing on M3 to M7, but M2, which carries the pin stubs, has none (7.6 um of
+  new wire within the rule's spacing on close-k, 13.8 um on M2 and 6.3 um on M4 on eco-b0-j). The router leaves 7 markers between an
+  obstruction's end and a clock wire, which no pass clears and which go with the obstructions, and a pass that
+  it stops with DRT-1231 (a pin whose access points lie outside a tile) is logged and the route goes on (two
+  passes of postroute-k);
 - the register skew targets of the plan (60 ps at SS, 40 ps at FF, on the placement estimate) are missed once
   routed: 87.1 ps at SS on close-h (signoff-i). The tail is the pattern table's bank read registers behind the
   read gates' copies, up to 60 ps after the mean (route-i); the balance chains cannot pull a late gate in, and
   a shallower subtree there needs a new tree and route of A0 (Clock tree, Results in the plan). Hold and
-  setup are met at every corner;
+  setup are met at every corner. close-k, whose post-route stage made that read gates' leaf buffer a BUFx24,
+  reads 58.8 ps at SS (signoff-k), under the 60 ps; its FF figure and B0's were not read;
 - the close stage's setup swaps keep hold at or above the lower of its floor and the worst hold before the
   swap, so when hold is already under its floor, a setup swap may take another endpoint down to that worst
   figure; the hold swaps that follow then see it;
-- B0 keeps A0's clock wires, but its ``core_clk`` arrives about 9 ps later at nearly every register (11.8 ps at
-  most, eco-b0-i on the flow's extraction): the ECO's new wires add about 5 fF to the top nets of the tree,
-  which lose their double-spacing rule while the incremental route runs. The skew hardly moves. Keeping the
-  rule on those nets needs a route that reads it back correctly, or blockages beside the trunk;
+- B0 keeps A0's clock wires; its ``core_clk`` arrives at most 3.2 ps later at a register pin than A0's
+  (eco-b0-j against close-j, flow's extraction; eco-b0-i, with the rules off and no obstructions: +11.8 ps);
 - release 1.1 is not made: no single `make signoff` has yet rebuilt both levels from synthesis on an empty
-  build folder. The stages of this session's build add up to about 3 h 23 min from synthesis to B0's GDS
-  (route-i 1 h 57 min, post-route 25 min, close and views 5 min, B0's ECO 50 min, its close and views
-  5 min), before the two sign-off runs and the own scripts (`runs/postroute-i.rst`, `runs/eco-b0.rst`).
+  build folder with the scripts of this build. From the stages measured here and in the session before, the
+  flow takes about 4 h to both levels' sign-off and own scripts (synthesis to the global route 37 min,
+  detailed route 1 h 16 min, post-route 39 min, A0's close and views 6 min, B0's ECO 51 min, its close and
+  views 6 min, both sign-off runs side by side about 21 min, the own scripts about 10 min;
+  `runs/postroute-j.rst`).
 
 The block is one flat level, so there is no hierarchy to time flat. The project's own scripts stand in where
 the sign-off command does not measure: the scan shift simulation, the four-state simulation of the control
