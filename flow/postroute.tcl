@@ -15,8 +15,9 @@ set postroute_slew_margin 20            ;# percent under the slew and capacitanc
 set postroute_clock_pin_slew 55         ;# ps, register clock pins at the worst corner (60 at TT in sign-off)
 set postroute_clock_pin_limit 60        ;# ps, sign-off's clock pin limit at TT, read here at the worst corner
 set postroute_clock_move_distance 5     ;# um, a clock leaf buffer nearer than this to its sinks' centre stays
-set postroute_clock_tree_slew 115       ;# ps at any clock-tree pin at either corner, 5 ps under the own check's
-                                        ;# 120 ps (see CLOCK TREE SLEW in flow/reroute.tcl)
+set postroute_clock_tree_margin 5       ;# ps under the constraints' clock-path slew limit (120 ps, which the own
+                                        ;# check holds), at any clock-tree pin at either corner (see CLOCK TREE
+                                        ;# SLEW in flow/reroute.tcl)
 set postroute_setup_endpoints 5         ;# percent of the failing endpoints, worst first
 set postroute_setup_passes 3            ;# passes on each endpoint
 set postroute_hold_margin 2             ;# ps over the hold uncertainty, at both corners
@@ -74,7 +75,7 @@ global_route -start_incremental -allow_congestion
 # therefore taken at the worst corner, with 5 ps of room, and the cure is to move the buffer to its sinks.
 set clock_moved [move_clock_leaves $postroute_clock_pin_slew $postroute_clock_move_distance]
 puts "postroute: [llength $clock_moved] clock leaf buffers moved"
-set clock_resized [resize_clock_drivers postroute $postroute_clock_tree_slew]
+set clock_resized [resize_clock_drivers postroute [expr {[clock_slew_limit] - $postroute_clock_tree_margin}]]
 puts "postroute: [llength $clock_resized] clock buffers resized for the clock tree's slew"
 lap postroute "clock leaves"
 

@@ -221,12 +221,24 @@ proc repair_slew {stage limit margin barred} {
 # DATA SLEW LIMIT
 # The level's own limit on data nets, in ps, as its constraints set it on the design.
 proc data_slew_limit {} {
+    return [sdc_max_transition {[current_design]} design-wide]
+}
+
+# The level's own limit on clock paths, in ps, as its constraints set it on all clocks; the own clock slew
+# check holds every clock-tree pin to it.
+proc clock_slew_limit {} {
+    return [sdc_max_transition {-clock_path [all_clocks]} clock-path]
+}
+
+# The one set_max_transition of the common SDC on the given object, in ps.
+proc sdc_max_transition {object label} {
     set sdc $::env(SDC_DIR)/veery_pf_common.sdc
     set text [read [set file [open $sdc]]]
     close $file
-    set limits [regexp -all -inline -line {^set_max_transition\s+(\S+)\s+\[current_design\]\s*$} $text]
+    set pattern "^set_max_transition\\s+(\\S+)\\s+[regsub -all {[][\\$.*+?(){}^|-]} $object {\\&}]\\s*\$"
+    set limits [regexp -all -inline -line $pattern $text]
     if {[llength $limits] != 2 || ![string is double -strict [lindex $limits 1]]} {
-        error "$sdc: no single design-wide set_max_transition"
+        error "$sdc: no single $label set_max_transition"
     }
     return [lindex $limits 1]
 }
