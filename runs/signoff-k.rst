@@ -5,7 +5,7 @@ signoff-k: close-k
 (scripts of e714a5c, ``runs/postroute-j.rst``) in 17 min 30 s, at most 9.2 GB (GNU time). Its first minutes
 shared the machine with the first run of eco-b0-l, which the kernel stopped for memory (31.0 GB resident
 beside it); the sign-off run itself went on and was not affected. B0 has no sign-off run with these scripts
-(see below).
+(see below). Excerpts of its report and of the own scripts are in ``runs/signoff-k-excerpts.txt``.
 
 =====================  ===================================================
 check                  A0, close-k
