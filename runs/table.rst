@@ -43,6 +43,10 @@ eco-b0-j     detailed route   +7.9      0           +1.6      0         7       
 postroute-k  detailed route   -26.8     -133        -4.7      0         7       32,519 um2, 55.7%
 close-k      detailed route   +6.9      0           +1.3      0         7       32,519 um2, 55.7%
 eco-b0-k     detailed route   n/a       n/a         n/a       0         8       32,519 um2, n/a
+route-j      detailed route   -115.0    -149        -6.9      0         0       32,519 um2, 55.6%
+postroute-l  detailed route   -26.8     -133        -4.7      0         7       32,519 um2, 55.7%
+close-l      detailed route   +6.9      0           +1.3      0         7       32,519 um2, 55.7%
+eco-b0-m     detailed route   n/a       n/a         n/a       0         8       32,519 um2, n/a
 ===========  ===============  ========  ==========  ========  ========  ======  ======================
 
 route-b's DRC figure is the first detailed-route pass; the run had not converged when it was stopped.
@@ -95,3 +99,9 @@ B0 on close-k with e714a5c, stopped at the end of its route with 8 markers, one 
 SRAM) on a net that it routed; eco-b0-l is the same ECO with the repair phase run to its end (0154652), with
 signoff-k's timing at B0's 10 ps hold uncertainty. Their records are in ``runs/postroute-j.rst``.
 
+route-j, postroute-l, close-l and eco-b0-m are rebuild-a, one ``make signoff`` of 56849d7 from an empty build
+folder (``runs/rebuild-a.rst``). route-j repeats route-i's passes and markers, so its row is route-i's;
+close-l's ``final.def`` is close-k's byte for byte, so the rows of postroute-l and close-l are those of
+postroute-k and close-k, and close-l's timing is signoff-l's. eco-b0-m, B0 on close-l, stopped at the end of
+its route with the same 8 markers as eco-b0-k after the repair phase's whole schedule (38 passes), one of them
+(M2 spacing against an SRAM) on a net that it routed.

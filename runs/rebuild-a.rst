@@ -1,0 +1,104 @@
+rebuild-a: make signoff of 56849d7 from an empty build folder
+=============================================================
+
+The run
+-------
+
+``make signoff`` ran on a clean clone of commit 56849d7, with an empty build folder (a link to an empty folder
+outside the checkout), an empty HOME, the locked limits beside the checkout and no other job on the machine
+(15 cores, 48 GB). The thread counts are the Makefile's: 4 for every stage but the detailed route, the
+post-route stage and the B0 ECO, which run on 14. It started at 03:18:56 UTC and stopped at 07:44:10, after
+4 h 25 min, when the B0 ECO stopped on one router marker on a net that it had routed (below). The run names
+are route-j (synthesis to the detailed route), postroute-l and close-l (A0), eco-b0-m (B0, stopped) and
+signoff-l (A0's sign-off run, started by hand on the same build folder after make had stopped, since
+``make signoff`` starts the sign-off runs only when both levels are built).
+
+Each stage's wall time and peak memory, as GNU time wrote them to ``logs/stage_times.txt`` in each build folder
+on this run (kB read as 1,000 bytes):
+
+==========================  ================  ============
+stage                       wall time         peak memory
+==========================  ================  ============
+synthesis                   46 s              0.4 GB
+floorplan, pdn, scan        1 min 4 s         1.1 GB
+place                       10 min 59 s       1.5 GB
+cts                         7 min 16 s        2.2 GB
+stitch                      4 s               0.4 GB
+hold, shift_hold            4 min 53 s        1.8 GB
+grt, congestion bands       21 min 4 s        3.4 GB
+route (detailed)            1 h 33 min 13 s   31.1 GB
+postroute                   46 min 21 s       36.2 GB
+A0 extraction, close        4 min 30 s        3.9 GB
+A0 gds, report_final        3 min 36 s        3.2 GB
+eco_b0 (stopped)            1 h 11 min 16 s   37.0 GB
+==========================  ================  ============
+
+The stages ran one after another; the largest, the B0 ECO, peaked at 37.0 GB. The machine ran slower on this
+day than in the session before for the same work, with the same pass counts and the same markers in every
+pass: placement 10 min 59 s against 8 min 36 s, global route 20 min 51 s against 15 min 3 s, detailed route
+1 h 33 min against 1 h 16 min (route-i). Nothing else ran beside it.
+
+Had the ECO passed, B0's close, GDS and report (about 8 min), the two sign-off runs side by side (about
+20 to 27 min) and both levels' own scripts (about 13 min) would have followed, so the whole run would have
+taken about 5 h 10 min on this machine on this day: over the 5 h that the flow is asked to fit in.
+
+What the rebuild repeats
+------------------------
+
+route-j repeats route-i pass for pass (46,167 markers on the first of 9 passes, 0 on the last) and the global
+route's figures (setup -2.1 ps at SS, TNS -11.7 ps, worst band 0.64 of nominal). postroute-l makes the same
+repair as postroute-k (205 cells added, 85 resized, 691 nets changed, 10 of them clock nets, 1,736 routed
+clock nets kept) and the same 19 first passes, two of them cut short by DRT-1231 at offset -5::
+
+    11259, 2313, 2313 (cut short), 1313, 1026, 926, 728, 772, 772 (cut short), 763,
+    77, 25, 22, 22, 7, 7, 7, 7, 7
+
+and then, since 0154652, the rest of the repair phase's schedule, 38 passes in all, with the same 7 markers
+between obstruction ends and clock wires on every pass. Its detailed route took 40 min 46 s. close-l made the
+same 14 setup and 11 hold swaps as close-k, and its ``final.def`` is byte for byte close-k's (``cmp``), so the
+figures of close-k (``runs/postroute-j.rst``) hold for close-l.
+
+A0: close-l
+-----------
+
+signoff-l, the whole sign-off run of A0 on close-l's database, was started by hand on the rebuild's build
+folder after make had stopped (``signoff run signoff/veery_pf.toml -D flow=flow --out
+build/signoff/veery_pf``), followed by ``make own_checks``. Its result is given below when it has ended; as
+close-l's database is close-k's, signoff-k's figures (``runs/signoff-k.rst``) are the expected ones.
+
+B0: eco-b0-m stops on one marker
+--------------------------------
+
+eco-b0-m makes eco-b0-k's ECO again: 1,043 of 73,661 instances touched (1.42%: 1,025 added, 18 resized), 13
+resized cells given their A0 master back for want of room, 1,885 nets changed and 1,929 routed, none of them
+a clock net, with 1,746 routed clock nets kept. Its route repeats eco-b0-k's 26 passes and then runs the repair
+phase's whole schedule, as 0154652 asks, 38 passes in all::
+
+    26946, 5609, 4293, 3235, 2488, 2139, 2016, 1856, 1971, 1921,
+    987, 496, 311, 141, 73, 68, 68, 46, 20, 20, 11, 8, 8, 8, ... 8
+
+It ends at 8 markers: the 7 between obstruction ends and clock wires, and one on a net that it routed, which
+stops the stage::
+
+    violation type: Metal Spacing
+        srcs: net:_005486_ inst:u_pattern_table.u_bank0_way1_pattern.u_macro
+        bbox = (100.9670, 59.6160) - (100.9800, 59.6340) on Layer M2
+
+The eight repair passes at eight times the costs, which eco-b0-k's four-pass rule had cut, do not clear it, so
+0154652 did not mend this marker; it is the same marker as eco-b0-k's (``runs/postroute-j.rst``), 0.09 um
+lower. The ECO's database is not written when the stage stops.
+
+What the net is, read on the ECO's database before its route (``flow/eco_b0.tcl`` run by hand up to the
+route, on the same build): ``_005486_`` is driven by ``hit_region[19]$_DFF_P_/QN``, a flop whose east edge
+lies 1.13 um west of the bank-0 way-1 pattern SRAM (x = 99.846 against the macro's 100.980), and goes to the
+scan input of ``hit_region[16]``, to ``_102275_/A1`` and to A0's hold buffer ``hold16121`` below the macro's
+south edge. The ECO added a second hold buffer, ``hold17432``, on the same net below the macro, so the net's
+pins changed and the whole net is routed again. The marker is 13 nm of M2 between that net's wire and the
+macro, at the macro's west edge, in the channel between the flop rows and the SRAM. A0's route of the same net,
+without the new load, is clean.
+
+What could mend it, none tried yet: the ECO's hold buffer put on the branch to its own sink rather than as a
+new load of the shared net, so that the shared net keeps its A0 wire; a strip of M2 obstruction along the
+macros' edges while the ECO routes; or, after the repair phase, the nets left with markers routed again alone
+on new guides. Which of them the router accepts, and whether the stage's time stays within the 5 h, is the
+next step.

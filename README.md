@@ -20,30 +20,32 @@ they create or change and keep every other wire, the clock wires among them, and
 are kept at the clock tree's double spacing by obstructions on the tracks beside the clock wires (see
 Incremental route in the plan). The post-route stage also resizes a clock buffer whose net is over the clock
 slew target. From route-i's database (an empty build folder, the session before), with the scripts of
-e714a5c, built stage by stage by make and judged by signoff-k (`runs/postroute-j.rst`, `runs/signoff-k.rst`):
+e714a5c, built stage by stage by make and judged by signoff-k (`runs/postroute-j.rst`, `runs/signoff-k.rst`),
+and then by one `make signoff` of 56849d7 from an empty build folder (rebuild-a, `runs/rebuild-a.rst`):
 
 - A0 (postroute-k, close-k, scripts of e714a5c): **SIGNOFF PASS** (signoff-k, 29 checks passed, record among
   them) and every own script passes. Setup +6.9 ps at SS, +143.3 ps at TT and +192.2 ps at FF, hold +3.5 ps
   at SS and +1.3 ps at FF; register skew 58.8 ps and port skew 25.0 ps at SS (close-i 104.3 and 52.7 ps). The
   post-route stage resized `clkbuf_leaf_30_core_clk` to BUFx24, and the own clock slew check passes (110.5 ps
   at worst, at SS); no other net's wire lies within the double spacing of a clock wire on M3 to M7 (7.6 um on
-  M2, against 820.4 um on close-i). close-k is a build of e714a5c; from 0154652 the incremental route's
-  repair phase runs its whole schedule, so a build of the current scripts routes A0 again.
+  M2, against 820.4 um on close-i). rebuild-a built A0 again from synthesis with 56849d7 (route-j, postroute-l, close-l), and
+  close-l's `final.def` is close-k's byte for byte, so signoff-k judged it too; signoff-l, its own sign-off run, is recorded in `runs/rebuild-a.rst`.
 - B0: eco-b0-k (e714a5c) stopped at the end of its route with one marker on a net that it routed (M2 spacing
-  against an SRAM), after its repair phase had ended on the four-pass rule; eco-b0-l (0154652, the repair phase
-  run to its end) had not ended its route when these records were written, so B0 has no result and no sign-off run
-  with these scripts: the first run of eco-b0-l was stopped by the kernel for memory while A0's sign-off run
-  shared the machine, and the second started too late in this session. eco-b0-j, the ECO on close-j with
+  between net `_005486_` and the bank-0 way-1 pattern SRAM), after its repair phase had ended on the four-pass
+  rule. eco-b0-m, the same ECO in rebuild-a with 0154652, ran the repair phase's whole schedule (38 passes)
+  and stopped on the same marker, so B0 has no result and no sign-off run with these scripts. The net's pins
+  changed because the ECO put a second hold buffer on it below the macro, so it is routed again whole; A0's
+  route of it is clean (`runs/rebuild-a.rst`). eco-b0-j, the ECO on close-j with
   cbe4ec7, kept every clock wire (0 of 1,747 differ), rewired 4.72% of the signal nets, moved `core_clk`'s
   arrival by at most +3.2 ps (eco-b0-i +11.8 ps) and left 20.1 um of new wire within the rule's spacing
   (eco-b0-i 1,715.2 um), on the flow's extraction; its own clock slew check failed only at the gate that
   e714a5c mends.
 
-Neither level of this build is a release. No single `make signoff` has yet rebuilt both levels from
-synthesis on an empty build folder with these scripts: two were started in this session and stopped, the
-first (d3cba17) in its hold stage, when the post-route stage's trial on the build cache stopped on the
-router's DRT-1231, and the second (cbe4ec7) at the start of its detailed route, when the trial's close stage
-still missed the own clock slew check at one gate, which e714a5c mends (`runs/postroute-j.rst`).
+Neither level of this build is a release. rebuild-a, one `make signoff` of 56849d7 on a clean checkout with
+an empty build folder, rebuilt A0 from synthesis in 3 h 14 min of stages and stopped in B0's ECO after 4 h
+25 min in all, on the marker above; with B0 passing, the run would have taken about 5 h 10 min on that day's
+machine, over the 5 h asked (`runs/rebuild-a.rst`). Two earlier make runs from empty, of d3cba17 and
+cbe4ec7, were stopped in the session before (`runs/postroute-j.rst`).
 
 The RTL is frozen (commit 41f4f77) with one change since, a register stage in the issue queue's duplicate
 compare. A0 is route-g's placement and tree, routed clean in 9 passes, repaired on its extraction with slew
@@ -150,18 +152,20 @@ Open, and weaknesses that are known:
   read gates' copies, up to 60 ps after the mean (route-i); the balance chains cannot pull a late gate in, and
   a shallower subtree there needs a new tree and route of A0 (Clock tree, Results in the plan). Hold and
   setup are met at every corner. close-k, whose post-route stage made that read gates' leaf buffer a BUFx24,
-  reads 58.8 ps at SS (signoff-k), under the 60 ps; its FF figure and B0's were not read;
+  reads 58.8 ps at SS (signoff-k), under the 60 ps, and 45.9 ps at FF on the flow's extraction (close-l, equal to close-k), over the 40 ps; B0's was not read;
 - the close stage's setup swaps keep hold at or above the lower of its floor and the worst hold before the
   swap, so when hold is already under its floor, a setup swap may take another endpoint down to that worst
   figure; the hold swaps that follow then see it;
 - B0 keeps A0's clock wires; its ``core_clk`` arrives at most 3.2 ps later at a register pin than A0's
   (eco-b0-j against close-j, flow's extraction; eco-b0-i, with the rules off and no obstructions: +11.8 ps);
-- release 1.1 is not made: no single `make signoff` has yet rebuilt both levels from synthesis on an empty
-  build folder with the scripts of this build. From the stages measured here and in the session before, the
-  flow takes about 4 h to both levels' sign-off and own scripts (synthesis to the global route 37 min,
-  detailed route 1 h 16 min, post-route 39 min, A0's close and views 6 min, B0's ECO 51 min, its close and
-  views 6 min, both sign-off runs side by side about 21 min, the own scripts about 10 min;
-  `runs/postroute-j.rst`).
+- release 1.1 is not made: rebuild-a, one `make signoff` of 56849d7 from an empty build folder, stopped in
+  B0's ECO on one M2 spacing marker between a net that the ECO routed again and an SRAM, which the repair
+  phase's whole schedule does not clear (eco-b0-m, as eco-b0-k). Its stages took 46 min from synthesis to the
+  global route, 1 h 33 min for the detailed route, 46 min for A0's post-route stage, 8 min for A0's close, GDS
+  and report, and 1 h 11 min for B0's ECO to its stop, at most 37.0 GB (`runs/rebuild-a.rst`). With B0's
+  close, the sign-off runs and the own scripts the flow would take about 5 h 10 min on that day's machine,
+  over the 5 h asked; the detailed route alone ran 1 h 33 min against route-i's 1 h 16 min with the same
+  passes.
 
 The block is one flat level, so there is no hierarchy to time flat. The project's own scripts stand in where
 the sign-off command does not measure: the scan shift simulation, the four-state simulation of the control
