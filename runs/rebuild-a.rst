@@ -63,8 +63,31 @@ A0: close-l
 
 signoff-l, the whole sign-off run of A0 on close-l's database, was started by hand on the rebuild's build
 folder after make had stopped (``signoff run signoff/veery_pf.toml -D flow=flow --out
-build/signoff/veery_pf``), followed by ``make own_checks``. Its result is given below when it has ended; as
-close-l's database is close-k's, signoff-k's figures (``runs/signoff-k.rst``) are the expected ones.
+build/signoff/veery_pf``, 18 min 15 s, at most 8.8 GB, beside a run of the ECO script up to its route for the
+reading below), followed by ``make own_checks`` (5 min 35 s). It gives every figure of signoff-k again:
+
+=====================  ===================================================
+check                  A0, close-l (signoff-l)
+=====================  ===================================================
+verdict                SIGNOFF PASS, 29 passed, record among them
+setup at SS / TT / FF  +6.9 / +143.3 / +192.2 ps
+hold at SS / TT / FF   +3.5 / +5.1 / +1.3 ps
+data slew              0 pins over 300 ps, worst 259.9 ps at SS
+register / port skew   58.8 / 25.0 ps at SS
+clock slew at TT       36.1 ps at worst (limit 60 ps)
+routing, DRC, LVS      pass: 0 violations, 0 of 69,523 signal nets open
+power, IR drop         85.19 mW at TT, 2.17% on VDD
+cells                  68,420 placed, 55.7% utilization
+=====================  ===================================================
+
+Every own script of A0 passes (``own_checks: PASS``): the four-state simulations of the RTL and the netlist,
+the scan shift, the SLVT share (1.2%), the hold-buffer share (1,923 hold buffers, 1.39% of cell area), the
+clock slew check (worst 110.5 ps at SS and 108.5 ps at FF, at ``u_pattern_table.g_read_gate[1].u_clock_gate.u_icg_5/CLK``),
+and the measure of wire within the clock rule's spacing (7.6 um, all on M2). The own clock scripts read the first
+SPEF of the sign-off run by name, ``FF.spef``, at both corners; the sign-off run writes one extraction under
+three names, and ``SS.spef``, ``TT.spef`` and ``FF.spef`` are equal byte for byte (``cmp``), so no figure
+depends on which one is read. On the flow's extraction of close-l the register spread is 45.9 ps at FF, over
+the plan's 40 ps target.
 
 B0: eco-b0-m stops on one marker
 --------------------------------

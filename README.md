@@ -28,8 +28,10 @@ and then by one `make signoff` of 56849d7 from an empty build folder (rebuild-a,
   at SS and +1.3 ps at FF; register skew 58.8 ps and port skew 25.0 ps at SS (close-i 104.3 and 52.7 ps). The
   post-route stage resized `clkbuf_leaf_30_core_clk` to BUFx24, and the own clock slew check passes (110.5 ps
   at worst, at SS); no other net's wire lies within the double spacing of a clock wire on M3 to M7 (7.6 um on
-  M2, against 820.4 um on close-i). rebuild-a built A0 again from synthesis with 56849d7 (route-j, postroute-l, close-l), and
-  close-l's `final.def` is close-k's byte for byte, so signoff-k judged it too; signoff-l, its own sign-off run, is recorded in `runs/rebuild-a.rst`.
+  M2, against 820.4 um on close-i). rebuild-a built A0 again from synthesis with 56849d7 (route-j,
+  postroute-l, close-l); close-l's `final.def` is close-k's byte for byte, signoff-l, its whole sign-off run,
+  gives SIGNOFF PASS with signoff-k's figures, and every own script passes again (`runs/rebuild-a.rst`,
+  `runs/signoff-l-excerpts.txt`).
 - B0: eco-b0-k (e714a5c) stopped at the end of its route with one marker on a net that it routed (M2 spacing
   between net `_005486_` and the bank-0 way-1 pattern SRAM), after its repair phase had ended on the four-pass
   rule. eco-b0-m, the same ECO in rebuild-a with 0154652, ran the repair phase's whole schedule (38 passes)
