@@ -114,14 +114,22 @@ lower. The ECO's database is not written when the stage stops.
 What the net is, read on the ECO's database before its route (``flow/eco_b0.tcl`` run by hand up to the
 route, on the same build): ``_005486_`` is driven by ``hit_region[19]$_DFF_P_/QN``, a flop whose east edge
 lies 1.13 um west of the bank-0 way-1 pattern SRAM (x = 99.846 against the macro's 100.980), and goes to the
-scan input of ``hit_region[16]``, to ``_102275_/A1`` and to A0's hold buffer ``hold16121`` below the macro's
-south edge. The ECO added a second hold buffer, ``hold17432``, on the same net below the macro, so the net's
-pins changed and the whole net is routed again. The marker is 13 nm of M2 between that net's wire and the
+scan input of ``hit_region[16]``, to ``_102275_/A1``, to ``_100185_/A1`` and to A0's hold buffer
+``hold16121`` below the macro's south edge. The ECO put a hold buffer, ``hold17432``, before ``_100185_/A1``,
+also below the macro, so the net's pins changed and the whole net is routed again. The marker is 13 nm of M2 between that net's wire and the
 macro, at the macro's west edge, in the channel between the flop rows and the SRAM. A0's route of the same net,
 without the new load, is clean.
 
-What could mend it, none tried yet: the ECO's hold buffer put on the branch to its own sink rather than as a
-new load of the shared net, so that the shared net keeps its A0 wire; a strip of M2 obstruction along the
-macros' edges while the ECO routes; or, after the repair phase, the nets left with markers routed again alone
-on new guides. Which of them the router accepts, and whether the stage's time stays within the 5 h, is the
-next step.
+The strip where the marker lies is the SRAM's pin access. In the DEF written before the ECO's route, no wire
+runs on M2 within x = 100.4 to 101.0 um and y = 59.2 to 60.2 um; the macro's read pins ``rd_out[41]`` to
+``rd_out[43]`` lie on its west edge at y = 59.388, 59.676 and 59.964 um, reached by M4 and M5 at x = 100.860
+um, and M3 at x = 100.593, 100.629 and 100.881 um carries three other nets down the channel. The marker lies
+between the accesses of ``rd_out[41]`` and ``rd_out[42]``. A0's route of ``_005486_`` leaves the flop on M3 and
+M4 to x = 100.140 um and crosses to the south on M5 and M6 over the macro, away from that strip.
+
+What could mend it, none tried yet: obstructions on M2 and M3 along the macros' pin edges while the ECO
+routes, cut where a kept wire passes, as the neighbour-track obstructions are beside the clock wires; after
+the repair phase, the nets left with markers routed again alone on new guides; or a hold repair that leaves
+alone the nets whose wire runs beside a macro's pin edge; any hold buffer on the path into ``_100185_/A1``
+changes this net's pins and routes it again. Which
+of them the router accepts, and whether the stage's time stays within the 5 h, is the next step.
