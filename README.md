@@ -168,6 +168,9 @@ Open, and weaknesses that are known:
   close, the sign-off runs and the own scripts the flow would take about 5 h 10 min on that day's machine,
   over the 5 h asked; the detailed route alone ran 1 h 33 min against route-i's 1 h 16 min with the same
   passes.
+- `make signoff` starts the two sign-off runs only when both levels are built, so when B0's ECO stops, make
+  judges neither level; rebuild-a's A0 was judged by a sign-off run started by hand on the same build folder
+  (signoff-l).
 
 The block is one flat level, so there is no hierarchy to time flat. The project's own scripts stand in where
 the sign-off command does not measure: the scan shift simulation, the four-state simulation of the control
