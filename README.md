@@ -36,7 +36,8 @@ and then by one `make signoff` of 56849d7 from an empty build folder (rebuild-a,
   between net `_005486_` and the bank-0 way-1 pattern SRAM), after its repair phase had ended on the four-pass
   rule. eco-b0-m, the same ECO in rebuild-a with 0154652, ran the repair phase's whole schedule (38 passes)
   and stopped on the same marker, so B0 has no result and no sign-off run with these scripts. The net's pins
-  changed because the ECO put a second hold buffer on it below the macro, so it is routed again whole; A0's
+  changed because the ECO put a hold buffer before one of its loads (`_100185_/A1`, below the macro), so it
+  is routed again whole; A0's
   route of it is clean (`runs/rebuild-a.rst`). eco-b0-j, the ECO on close-j with
   cbe4ec7, kept every clock wire (0 of 1,747 differ), rewired 4.72% of the signal nets, moved `core_clk`'s
   arrival by at most +3.2 ps (eco-b0-i +11.8 ps) and left 20.1 um of new wire within the rule's spacing
@@ -154,7 +155,8 @@ Open, and weaknesses that are known:
   read gates' copies, up to 60 ps after the mean (route-i); the balance chains cannot pull a late gate in, and
   a shallower subtree there needs a new tree and route of A0 (Clock tree, Results in the plan). Hold and
   setup are met at every corner. close-k, whose post-route stage made that read gates' leaf buffer a BUFx24,
-  reads 58.8 ps at SS (signoff-k), under the 60 ps, and 45.9 ps at FF on the flow's extraction (close-l, equal to close-k), over the 40 ps; B0's was not read;
+  reads 58.8 ps at SS (signoff-k), under the 60 ps, and 45.9 ps at FF on the flow's extraction (close-l,
+  equal to close-k), over the 40 ps; B0's was not read;
 - the close stage's setup swaps keep hold at or above the lower of its floor and the worst hold before the
   swap, so when hold is already under its floor, a setup swap may take another endpoint down to that worst
   figure; the hold swaps that follow then see it;
