@@ -450,7 +450,7 @@ is hold buffers on paths into the late registers and setup on paths out of them,
 corner.
 
 A0 as rebuilt with commit 56849d7 (close-l, whose ``final.def`` is close-k's byte for byte) reads 58.8 ps at
-SS (signoff-k), under the 60 ps target, and 45.9 ps at FF on the flow's extraction
+SS (signoff-l), under the 60 ps target, and 45.9 ps at FF on the flow's extraction
 (``reports/final_summary.txt``), over the 40 ps target. Its
 post-route stage made the read gates' leaf buffer a BUFx24 (Post-route repair, below), which brings those
 gates earlier; that the resize alone moved the spread was not checked by a run without it. The SS target is

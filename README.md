@@ -63,7 +63,9 @@ The table gives release 1.0's figures. Those of close-i and eco-b0-i, built with
 of 0b89b5c), are in `runs/postroute-i.rst` and `runs/eco-b0.rst`, and their sign-off run signoff-j, not recorded
 in `runs/signoff.csv`, in `runs/signoff-j.rst` with excerpts in `runs/signoff-j-excerpts.txt`. Those of close-k
 and eco-b0-k (scripts of e714a5c) are in `runs/postroute-j.rst`, and their sign-off run signoff-k, not
-recorded in `runs/signoff.csv` either, in `runs/signoff-k.rst`.
+recorded in `runs/signoff.csv` either, in `runs/signoff-k.rst`. Those of rebuild-a, the `make signoff` of 56849d7
+from an empty build folder (route-j, postroute-l, close-l, A0's sign-off run signoff-l, and eco-b0-m, which
+stopped), are in `runs/rebuild-a.rst` with excerpts in `runs/signoff-l-excerpts.txt`.
 
 Figures are from the run named, built by make with the scripts of the commit named, in `build/flow_g` (A0)
 and `build/flow_g_b0` (B0): route-g with 7ec4ffc, postroute-h, close-h and eco-b0-h with 5b068e9. signoff-i
