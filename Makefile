@@ -137,18 +137,24 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 gds: $(BUILD)/final.gds
 
 # Whole sign-off runs on the A0 and B0 databases and GDS that this checkout builds, each with its own checks.
-# The two sign-off runs go side by side (about 9 and 12 GB), each with its log under its level's logs/. Every
-# run and check goes ahead, and the target fails at the end if any of them failed.
-signoff: $(BUILD)/final.gds $(BUILD)/reports/final_summary.txt $(B0_BUILD)/final.gds $(B0_BUILD)/reports/final_summary.txt
-	{ $(call timed,$(BUILD),signoff) signoff run signoff/veery_pf.toml -D flow=$(notdir $(BUILD)) \
-	    --out build/signoff/veery_pf > $(BUILD)/logs/signoff.log 2>&1 || true; } & \
-	{ $(call timed,$(B0_BUILD),signoff) signoff run signoff/veery_pf_b0.toml -D flow=$(notdir $(BUILD)) -D b0=$(notdir $(B0_BUILD)) \
-	    --out build/signoff/veery_pf_b0 > $(B0_BUILD)/logs/signoff.log 2>&1 || true; } & \
-	wait; \
-	tail -n 3 $(BUILD)/logs/signoff.log $(B0_BUILD)/logs/signoff.log
+# Once B0's ECO has routed, two branches go side by side: A0's sign-off run (about 9 GB) and then A0's own
+# scripts; B0's close, GDS and report (under 4 GB) and then B0's sign-off run (about 12 GB). B0's own scripts
+# read both runs' extractions, so they come last. Nothing here runs beside the ECO's route (37 GB). Every run
+# and check goes ahead, and the target fails at the end if any of them failed.
+signoff: $(BUILD)/final.gds $(BUILD)/reports/final_summary.txt $(B0_BUILD)/eco_b0.odb
 	failed=""; \
-	$(MAKE) own_checks || failed="$$failed own_checks"; \
-	$(MAKE) own_checks_b0 || failed="$$failed own_checks_b0"; \
+	{ { $(call timed,$(BUILD),signoff) signoff run signoff/veery_pf.toml -D flow=$(notdir $(BUILD)) \
+	    --out build/signoff/veery_pf > $(BUILD)/logs/signoff.log 2>&1 || true; }; \
+	  $(call timed,$(BUILD),own_checks) $(MAKE) --no-print-directory own_checks > $(BUILD)/logs/own_checks.log 2>&1; } & a0=$$!; \
+	{ $(MAKE) --no-print-directory eco_b0_gds $(B0_BUILD)/reports/final_summary.txt > $(B0_BUILD)/logs/tail.log 2>&1; \
+	  { $(call timed,$(B0_BUILD),signoff) signoff run signoff/veery_pf_b0.toml -D flow=$(notdir $(BUILD)) -D b0=$(notdir $(B0_BUILD)) \
+	    --out build/signoff/veery_pf_b0 > $(B0_BUILD)/logs/signoff.log 2>&1 || true; }; } & b0=$$!; \
+	wait $$a0 || failed="$$failed own_checks"; \
+	wait $$b0 || failed="$$failed b0_close"; \
+	cat $(B0_BUILD)/logs/tail.log; \
+	tail -n 3 $(BUILD)/logs/signoff.log $(B0_BUILD)/logs/signoff.log; \
+	cat $(BUILD)/logs/own_checks.log; \
+	$(call timed,$(B0_BUILD),own_checks) $(MAKE) --no-print-directory own_checks_b0 || failed="$$failed own_checks_b0"; \
 	for level in veery_pf veery_pf_b0; do \
 	    python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))["verdict"]; print(sys.argv[2], "signoff verdict:", v); sys.exit(v != "PASS")' \
 	        build/signoff/$$level/report.json $$level || failed="$$failed $$level"; \
@@ -160,25 +166,21 @@ TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # The project's own checks on the built database, after a whole sign-off run has extracted the parasitics.
 # Every check runs, and the target fails at the end if any of them failed.
+# A job that reads a sign-off run's extraction fails at once when the run wrote none.
+need_spef = $(if $(1),,echo "no extracted SPEF under build/signoff/$(2)/parasitics"; exit 1;)
 SIGNOFF_SPEF = $(firstword $(wildcard build/signoff/veery_pf/parasitics/*.spef))
 .PHONY: own_checks
 own_checks:
-	@failed=""; \
-	python3 scripts/xstate_sim.py || failed="$$failed xstate_rtl"; \
-	python3 scripts/xstate_sim.py $(BUILD)/final.v || failed="$$failed xstate_netlist"; \
-	python3 scripts/scan_shift_sim.py $(BUILD)/final.v --chains $(BUILD)/scan_chains.json || failed="$$failed scan_shift"; \
-	python3 scripts/vt_share.py $(BUILD)/final.odb || failed="$$failed vt_share"; \
-	python3 scripts/hold_buffer_share.py $(BUILD)/final.def || failed="$$failed hold_buffer_share"; \
-	python3 scripts/clock_neighbours.py $(BUILD)/final.def --lef $(TECH_LEF) || failed="$$failed clock_neighbours"; \
-	if [ -z "$(SIGNOFF_SPEF)" ]; then \
-	    echo "own_checks: no extracted SPEF under build/signoff/veery_pf/parasitics"; \
-	    failed="$$failed clock_slew clock_figures"; \
-	else \
-	    CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(SIGNOFF_SPEF) $(OPENROAD) scripts/clock_slew.tcl || failed="$$failed clock_slew"; \
-	    CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(SIGNOFF_SPEF) $(OPENROAD) scripts/clock_figures.tcl || failed="$$failed clock_figures"; \
-	fi; \
-	if [ -n "$$failed" ]; then echo "own_checks: FAIL:$$failed"; exit 1; fi; \
-	echo "own_checks: PASS"
+	@printf '%s\n' \
+	    'xstate_rtl python3 scripts/xstate_sim.py --out build/checks/xstate_rtl' \
+	    'xstate_netlist python3 scripts/xstate_sim.py $(BUILD)/final.v --out build/checks/xstate_a0' \
+	    'scan_shift python3 scripts/scan_shift_sim.py $(BUILD)/final.v --chains $(BUILD)/scan_chains.json --out build/checks/scan_shift_a0' \
+	    'vt_share python3 scripts/vt_share.py $(BUILD)/final.odb' \
+	    'hold_buffer_share python3 scripts/hold_buffer_share.py $(BUILD)/final.def' \
+	    'clock_neighbours python3 scripts/clock_neighbours.py $(BUILD)/final.def --lef $(TECH_LEF)' \
+	    'clock_slew $(call need_spef,$(SIGNOFF_SPEF),veery_pf) CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(SIGNOFF_SPEF) $(OPENROAD) scripts/clock_slew.tcl' \
+	    'clock_figures $(call need_spef,$(SIGNOFF_SPEF),veery_pf) CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(SIGNOFF_SPEF) $(OPENROAD) scripts/clock_figures.tcl' \
+	    | scripts/run_jobs.sh $(BUILD)/logs/own own_checks
 
 # ==== B0 ECO ====
 # The ECO runs on A0's routed database and its extracted parasitics, with A0's SDC files patched for B0's
@@ -223,30 +225,17 @@ eco_b0_gds: $(B0_BUILD)/final.gds
 # are A0's, since the ECO adds no flop.
 B0_SIGNOFF_SPEF = $(firstword $(wildcard build/signoff/veery_pf_b0/parasitics/*.spef))
 own_checks_b0:
-	@failed=""; \
-	python3 scripts/eco_touched.py $(BUILD)/final.def $(B0_BUILD)/final.def --report $(B0_BUILD)/reports/touched.txt \
-	    || failed="$$failed eco_touched"; \
-	python3 scripts/hold_buffer_share.py $(B0_BUILD)/final.def --a0 $(BUILD)/final.def || failed="$$failed hold_buffer_share"; \
-	python3 scripts/xstate_sim.py $(B0_BUILD)/final.v || failed="$$failed xstate_netlist"; \
-	python3 scripts/scan_shift_sim.py $(B0_BUILD)/final.v --chains $(BUILD)/scan_chains.json || failed="$$failed scan_shift"; \
-	python3 scripts/vt_share.py $(B0_BUILD)/final.odb || failed="$$failed vt_share"; \
-	python3 scripts/clock_neighbours.py $(B0_BUILD)/final.def --lef $(TECH_LEF) || failed="$$failed clock_neighbours"; \
-	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=build/signoff/veery_pf/parasitics/SS.spef OUT=$(B0_BUILD)/reports/clock_latency_a0.txt \
-	    $(OPENROAD) scripts/clock_latency_diff.tcl || failed="$$failed clock_latency_a0"; \
-	CHECK_DB=$(B0_BUILD)/final.odb CHECK_SPEF=build/signoff/veery_pf_b0/parasitics/SS.spef OUT=$(B0_BUILD)/reports/clock_latency_b0.txt \
-	    $(OPENROAD) scripts/clock_latency_diff.tcl || failed="$$failed clock_latency_b0"; \
-	python3 scripts/compare_wires.py $(BUILD)/final.def $(B0_BUILD)/final.def --report $(B0_BUILD)/reports/compare_wires.txt \
-	    --latency $(B0_BUILD)/reports/clock_latency_a0.txt $(B0_BUILD)/reports/clock_latency_b0.txt \
-	    || failed="$$failed compare_wires"; \
-	if [ -z "$(B0_SIGNOFF_SPEF)" ]; then \
-	    echo "own_checks_b0: no extracted SPEF under build/signoff/veery_pf_b0/parasitics"; \
-	    failed="$$failed clock_slew clock_figures"; \
-	else \
-	    CHECK_DB=$(B0_BUILD)/final.odb CHECK_SPEF=$(B0_SIGNOFF_SPEF) $(OPENROAD) scripts/clock_slew.tcl || failed="$$failed clock_slew"; \
-	    CHECK_DB=$(B0_BUILD)/final.odb CHECK_SPEF=$(B0_SIGNOFF_SPEF) $(OPENROAD) scripts/clock_figures.tcl || failed="$$failed clock_figures"; \
-	fi; \
-	if [ -n "$$failed" ]; then echo "own_checks_b0: FAIL:$$failed"; exit 1; fi; \
-	echo "own_checks_b0: PASS"
+	@printf '%s\n' \
+	    'eco_touched python3 scripts/eco_touched.py $(BUILD)/final.def $(B0_BUILD)/final.def --report $(B0_BUILD)/reports/touched.txt' \
+	    'hold_buffer_share python3 scripts/hold_buffer_share.py $(B0_BUILD)/final.def --a0 $(BUILD)/final.def' \
+	    'xstate_netlist python3 scripts/xstate_sim.py $(B0_BUILD)/final.v --out build/checks/xstate_b0' \
+	    'scan_shift python3 scripts/scan_shift_sim.py $(B0_BUILD)/final.v --chains $(BUILD)/scan_chains.json --out build/checks/scan_shift_b0' \
+	    'vt_share python3 scripts/vt_share.py $(B0_BUILD)/final.odb' \
+	    'clock_neighbours python3 scripts/clock_neighbours.py $(B0_BUILD)/final.def --lef $(TECH_LEF)' \
+	    'compare_wires { CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=build/signoff/veery_pf/parasitics/SS.spef OUT=$(B0_BUILD)/reports/clock_latency_a0.txt $(OPENROAD) scripts/clock_latency_diff.tcl || { echo "clock_latency_a0 failed"; exit 1; }; } & { CHECK_DB=$(B0_BUILD)/final.odb CHECK_SPEF=build/signoff/veery_pf_b0/parasitics/SS.spef OUT=$(B0_BUILD)/reports/clock_latency_b0.txt $(OPENROAD) scripts/clock_latency_diff.tcl || { echo "clock_latency_b0 failed"; exit 1; }; } & wait -n || exit 1; wait -n || exit 1; python3 scripts/compare_wires.py $(BUILD)/final.def $(B0_BUILD)/final.def --report $(B0_BUILD)/reports/compare_wires.txt --latency $(B0_BUILD)/reports/clock_latency_a0.txt $(B0_BUILD)/reports/clock_latency_b0.txt' \
+	    'clock_slew $(call need_spef,$(B0_SIGNOFF_SPEF),veery_pf_b0) CHECK_DB=$(B0_BUILD)/final.odb CHECK_SPEF=$(B0_SIGNOFF_SPEF) $(OPENROAD) scripts/clock_slew.tcl' \
+	    'clock_figures $(call need_spef,$(B0_SIGNOFF_SPEF),veery_pf_b0) CHECK_DB=$(B0_BUILD)/final.odb CHECK_SPEF=$(B0_SIGNOFF_SPEF) $(OPENROAD) scripts/clock_figures.tcl' \
+	    | scripts/run_jobs.sh $(B0_BUILD)/logs/own own_checks_b0
 
 # ==== HAND-OFF VIEWS ====
 # For A0 and B0: GDS, abstract LEF, a Liberty timing model at each corner (each written in a session of its
@@ -306,11 +295,18 @@ model-check:
 docs:
 	python3 scripts/check_docs.py
 
-.PHONY: function ci
+.PHONY: function ci run-jobs-check
+# The runner of the own scripts must fail a list with a failing job, and name that job.
+run-jobs-check:
+	mkdir -p build
+	if printf '%s\n' 'good true' 'bad false' | scripts/run_jobs.sh build/run_jobs_check run_jobs_check > build/run_jobs_check.log 2>&1; then \
+	    echo "run-jobs-check: a list with a failing job passed"; exit 1; fi
+	grep -qx 'run_jobs_check: FAIL: bad' build/run_jobs_check.log
+	printf '%s\n' 'good true' | scripts/run_jobs.sh build/run_jobs_check run_jobs_check
 function:
 	signoff run signoff/veery_pf.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 # The landing test: specification checks, the bench and its mutants, the flow through placement with its own
 # failure checks, early sign-off on the placed database and the floorplan check. The function checks and the
 # flow share nothing, so `make -j3 ci` runs them side by side.
-ci: model-check docs function place check_floorplan early
+ci: model-check docs function place check_floorplan early run-jobs-check

@@ -819,25 +819,56 @@ proc count_markers {report} {
 # the nets that the markers touch, old ones too, with the search-and-repair costs of the router's own
 # schedule, but never a clock net: route_incremental sets its guides aside, and the router rips up no net
 # without guides.
-# The incremental phase stops once clean, or once the markers have not fallen for four passes; the repair
-# phase runs to its end unless clean, since the few markers between the neighbour-track obstructions' ends and
-# clock wires (NEIGHBOUR TRACKS) never clear, and on eco-b0-k the four-pass rule ended it at those 7 and one
-# M2 spacing marker on a routed net against an SRAM, after two of the passes at four times the costs and
-# before those at eight times.
-# A marker left on a routed net stops the stage. ROUTE_END_ITER bounds the passes, for trials.
+# Each phase stops once clean, or once the markers have not fallen for four passes. The few markers between
+# the neighbour-track obstructions' ends and clock wires (NEIGHBOUR TRACKS) never clear, so a clean route of
+# A0 ends its repair phase on that rule. For one build the repair phase ran its whole schedule instead:
+# postroute-l ran 38 passes, the last 24 at the same 7 markers, and close-l's DEF is byte for byte close-k's,
+# whose post-route stage had stopped at pass 18 on the rule (rebuild-a); eco-b0-m's passes at eight
+# times the costs left the one M2 spacing marker against an SRAM that eco-b0-k's rule had left before them.
+# The later passes changed nothing, so the rule ends both phases.
+# A marker left on a routed net after the schedule goes to the rounds below (LEFTOVER MARKERS); one left after
+# them stops the stage. ROUTE_END_ITER bounds the passes, for trials.
 proc route_changed_nets {stage routed} {
     if {[skip_detailed_route $stage]} return
     set reports $::build/reports
+    set report $reports/${stage}_drc.rpt
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
     detailed_route -single_step_dr \
-        -output_drc $reports/${stage}_drc.rpt \
+        -output_drc $report \
         -output_maze $::build/logs/${stage}_maze.log \
         -verbose 1
+    set limit -1
+    if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+        set limit $::env(ROUTE_END_ITER)
+    }
+    set ::pin_access_stops 0
+    set pass [route_passes $stage 0 $limit [dr_schedule]]
+    drt::step_end
 
-    set shape 8                         ;# the router's route shape cost
-    set marker 32                       ;# its marker cost
-    set incremental 3                   ;# rip-up modes of drt::step_dr
-    set drc 0
+    set marks [routed_markers $report $routed]
+    puts "$stage: [count_markers $report] DRC markers after $pass passes ($::pin_access_stops cut short by DRT-1231), [llength $marks] of them on nets that this stage routed"
+    if {[llength $marks] && $pass != $limit} {
+        # The database as the schedule left it, for diagnosis; it still holds the route's obstructions.
+        write_db $::build/${stage}_unclean.odb
+        set marks [reroute_marked_nets $stage $routed $marks]
+    }
+    if {[llength $marks]} {
+        error "$stage: [llength $marks] router markers on the nets that it routed; see ${stage}_drc.rpt"
+    }
+    check_antennas -report_file $reports/${stage}_antennas.rpt
+}
+
+# The schedule: a list of the incremental phase's passes and a list of the repair phase's, each pass the
+# arguments of drt::step_dr.
+set dr_shape_cost 8                     ;# the router's route shape cost
+set dr_marker_cost 32                   ;# its marker cost
+set dr_incremental 3                    ;# rip-up modes of drt::step_dr
+set dr_drc 0
+proc dr_schedule {} {
+    set shape $::dr_shape_cost
+    set marker $::dr_marker_cost
+    set incremental $::dr_incremental
+    set drc $::dr_drc
     set first [list \
         [list 7 0 3 $shape 0 $shape 0.95 $incremental true] \
         [list 7 -2 3 $shape $shape $shape 0.95 $incremental true] \
@@ -851,14 +882,14 @@ proc route_changed_nets {stage routed} {
             lappend later [list 7 $offset 8 [expr {$cost * $shape}] $marker [expr {2 * $cost * $shape}] 0.95 $drc false]
         }
     }
-    set limit -1
-    if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
-        set limit $::env(ROUTE_END_ITER)
-    }
+    return [list $first $later]
+}
 
-    set pass 0
-    set ::pin_access_stops 0
-    foreach phase_name {incremental repair} phase [list $first $later] {
+# Runs a schedule, numbering the passes from pass on. Returns the number of the next pass.
+proc route_passes {stage pass limit schedule} {
+    set drc $::dr_drc
+    set markers -1
+    foreach phase_name {incremental repair} phase $schedule {
         set best -1
         set stalled 0
         set run 0
@@ -884,34 +915,112 @@ proc route_changed_nets {stage routed} {
             if {$best < 0 || $markers < $best} {
                 set best $markers
                 set stalled 0
-            } elseif {[incr stalled] >= 4 && $run > 3 && $phase_name eq "incremental"} {
+            } elseif {[incr stalled] >= 4 && $run > 3} {
                 break
             }
         }
         if {$markers == 0 || $pass == $limit} break
     }
-    drt::step_end
+    return $pass
+}
 
-    set report $reports/${stage}_drc.rpt
-    set markers [count_markers $report]
-    set on_routed 0
-    if {$markers} {
-        set text [read [set file [open $report]]]
-        close $file
-        foreach sources [regexp -all -inline -line {^\s*srcs:.*$} $text] {
-            foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-                if {[dict exists $routed [string map {\\ {}} $name]]} {
-                    incr on_routed
-                    break
+# Markers of the report that name a net of routed: {nets layer xlo ylo xhi yhi type}, in microns. A marker
+# entry that does not parse stops the stage.
+proc routed_markers {report routed} {
+    if {![file exists $report]} {
+        return {}
+    }
+    set text [read [set file [open $report]]]
+    close $file
+    set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    set entries [regexp -all -inline $pattern $text]
+    if {[llength $entries] / 8 != [count_markers $report]} {
+        error "$report: [count_markers $report] markers, [expr {[llength $entries] / 8}] of them read"
+    }
+    set marks {}
+    foreach {- type sources x1 y1 x2 y2 layer} $entries {
+        set names {}
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+            set name [string map {\\ {}} $name]
+            if {[dict exists $routed $name] && $name ni $names} { lappend names $name }
+        }
+        if {[llength $names]} { lappend marks [list $names $layer $x1 $y1 $x2 $y2 $type] }
+    }
+    return $marks
+}
+
+# LEFTOVER MARKERS
+# eco-b0-k and eco-b0-m (on close-k and close-l, the same database) ended their route with one marker on a net
+# that they routed, eco-b0-k on the stall rule and eco-b0-m after the whole schedule: M2 spacing between a wire
+# of _005486_ and the bank-0 way-1 SRAM's obstruction, 13 nm for 18, in the strip along the SRAM's left edge
+# where its read pins are reached. The repair passes of four cost levels met it again in each tile, on a net
+# amid other routes that were still moving. Such a net is therefore routed once more in rounds, with all else
+# routed: each marker gets a keep-out (a routing obstruction) over its box on its layer, grown by the layer's
+# spacing, so that the net cannot meet the same shape again; the nets that the markers name lose their wires;
+# and a router session of its own routes them in one incremental pass (the schedule's fourth, not bound to the
+# guides) and then the repair phase of the schedule, which the stall rule ends once the markers stop falling.
+# An incremental pass visits every tile of the die whatever it routes (eco-b0-m's fourth pass, with few nets
+# left to route, took 3 min 34 s; a trial on close-l with two nets unrouted was still in its first pass after
+# 5 minutes when it was cut off), so a round has one. A second and a third round widen the keep-outs to one
+# and two pitches and add them on the layers just above and below. The keep-outs stay through the rounds and
+# are removed after them. Returns the markers left on routed nets.
+proc routing_layer {level} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $level} { return $layer }
+    }
+    error "no routing layer at level $level"
+}
+
+proc reroute_marked_nets {stage routed marks} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set report $::build/reports/${stage}_drc.rpt
+    set keepouts {}
+    set round 0
+    while {[llength $marks] && $round < 3} {
+        incr round
+        set nets {}
+        foreach mark $marks {
+            lassign $mark names layer_name x1 y1 x2 y2 type
+            foreach name $names { dict set nets $name 1 }
+            set layer [$tech findLayer $layer_name]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            set layers [list $layer]
+            if {$round > 1} {
+                set lowest [[$tech findLayer $::min_routing_layer] getRoutingLevel]
+                set highest [[$tech findLayer $::max_routing_layer] getRoutingLevel]
+                foreach level [list [expr {[$layer getRoutingLevel] - 1}] [expr {[$layer getRoutingLevel] + 1}]] {
+                    if {$level >= $lowest && $level <= $highest} {
+                        lappend layers [routing_layer $level]
+                    }
                 }
             }
+            foreach keep $layers {
+                set grow [expr {$round == 1 ? [$keep getSpacing] : ($round - 1) * [$keep getPitch]}]
+                set box [list [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
+                    [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
+                lappend keepouts [odb::dbObstruction_create $block $keep {*}$box]
+                puts [format "%s: round %d, keep-out on %s over %s for %s (%s)" $stage $round [$keep getName] \
+                    [lmap v $box {format %.3f [expr {double($v) / $dbu}]}] [join $names ,] $type]
+            }
         }
+        foreach name [dict keys $nets] {
+            set net [dict get $routed $name]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "$stage: round $round routes [dict size $nets] nets again: [join [dict keys $nets] {, }]"
+        detailed_route -single_step_dr -output_drc $report -verbose 1
+        lassign [dr_schedule] first later
+        set pass [route_passes "$stage round $round" 0 -1 [list [list [lindex $first 3]] $later]]
+        drt::step_end
+        set marks [routed_markers $report $routed]
+        puts "$stage: round $round, [count_markers $report] DRC markers after $pass passes, [llength $marks] of them on nets that this stage routed"
     }
-    puts "$stage: $markers DRC markers after $pass passes ($::pin_access_stops cut short by DRT-1231), $on_routed of them on nets that this stage routed"
-    if {$on_routed} {
-        error "$stage: $on_routed router markers on the nets that it routed; see ${stage}_drc.rpt"
+    foreach keepout $keepouts {
+        odb::dbObstruction_destroy $keepout
     }
-    check_antennas -report_file $reports/${stage}_antennas.rpt
+    return $marks
 }
 
 # Guides of every routed clock net, set aside for the route and put back after it.
@@ -947,7 +1056,7 @@ proc route_incremental {stage} {
     set routed {}
     set clock 0
     foreach net [unrouted_nets] {
-        dict set routed [string map {\\ {}} [$net getName]] 1
+        dict set routed [string map {\\ {}} [$net getName]] $net
         if {[$net getSigType] eq "CLOCK"} { incr clock }
     }
     if {![dict size $routed]} {
