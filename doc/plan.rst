@@ -726,8 +726,21 @@ The detailed router is then run pass by pass (``route_changed_nets`` in ``flow/r
 incremental rip-up mode, in which it routes and rips up only the nets that had no wires when it started, and
 then in its search-and-repair mode (see below). The passes follow the router's own schedule for tile size,
 offsets and costs. Each phase stops once no marker is left, or once the count has not fallen for four
-passes, and each marker that is left must lie between nets that the stage did not route. A marker on a
-routed net stops the stage.
+passes, and each marker that is left must lie between nets that the stage did not route. For one build the
+repair phase ran its whole schedule instead; on A0 the 19 passes after the rule's stop changed no wire
+(close-l's DEF is close-k's byte for byte, ``runs/rebuild-a.rst``), and on B0 they left the marker below.
+
+A marker left on a routed net goes to rounds of its own (LEFTOVER MARKERS in ``flow/reroute.tcl``). eco-b0-k
+and eco-b0-m each ended with one, M2 spacing of 13 nm for 18 between net ``_005486_`` and the bank-0 way-1
+pattern SRAM, in the strip at the SRAM's west edge where its read pins are reached; the repair passes met it
+again at every cost level. In a round, each such marker gets a routing obstruction over its box on its layer,
+grown by the layer's spacing; the nets that the markers name lose their wires; and a new router session
+routes them, with every other wire in place, in one incremental pass and then the repair phase, both under
+the four-pass rule. A second and a third round grow the obstructions by one and two pitches and add them on
+the routing layers above and below. The obstructions are removed after the rounds, and a marker still left
+on a routed net stops the stage. The rounds were tried on a small routed block with an obstruction laid over
+one net's M2 wire: the first round routed the net around it, with no marker left, and the obstruction count
+after the rounds was the one before.
 
 The router's own schedule cannot be used on a routed database. Read back, the database gives it markers that
 its own route did not have, and from its fourth pass on it rips up every routed net that a marker touches,

@@ -424,6 +424,11 @@ output, time-out).
    * - ``scripts/check_view_lib.tcl``
      - Reads each Liberty timing model of ``make views`` back in a fresh OpenSTA and compares its pins with
        the block's port list: every port must be a pin, and every pin a port or the bus of one.
+   * - ``scripts/run_jobs.sh``
+     - Runs a level's own scripts side by side for ``make own_checks`` and ``make own_checks_b0``, each into
+       its own log under the level's ``logs/own/``, prints every log once all have ended, and fails naming
+       each script that failed; it also fails when it reads no job or two jobs of one name. It judges
+       nothing itself.
    * - ``scripts/pin_map.py``
      - Pin map of the final DEF by edge, layer and span for the integration notes. Every signal pin must lie
        on the die's edge, and the PINS section must hold its declared count.
@@ -461,6 +466,11 @@ database and on a missing SPEF. On a copy of the floorplan database (no clock tr
 net, it wrote 8,947 register and 19 SRAM clock pins. The latency comparison failed on a file cut short,
 a line with one field too many and a file without pins. Both ran on close-i and eco-b0-i in signoff-j's
 own checks (``runs/signoff-j.rst``).
+
+``run_jobs.sh`` failed on a list with one job that exits non-zero (``run_jobs_check: FAIL: bad``, in ``make
+ci`` as ``run-jobs-check``), on an empty list and on two jobs of one name. ``make own_checks`` on a build folder
+without a database failed on every script that reads one and on both clock scripts for want of the sign-off
+run's SPEF, while the four-state simulation of the RTL passed beside them.
 
 ``clock_neighbours.py`` failed on route-i's DEF cut at 50 MB, before the end of its NETS section::
 
