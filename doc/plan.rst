@@ -738,9 +738,16 @@ grown by the layer's spacing; the nets that the markers name lose their wires; a
 routes them, with every other wire in place, in one incremental pass and then the repair phase, both under
 the four-pass rule. A second and a third round grow the obstructions by one and two pitches and add them on
 the routing layers above and below. The obstructions are removed after the rounds, and a marker still left
-on a routed net stops the stage. The rounds were tried on a small routed block with an obstruction laid over
-one net's M2 wire: the first round routed the net around it, with no marker left, and the obstruction count
-after the rounds was the one before.
+on a routed net stops the stage.
+
+The rounds do not work as written (rebuild-b, ``runs/rebuild-b.rst``): the router reads the database once in
+a process and routes its own copy, so the wire removed and the obstructions laid after its first session are
+not in what a round's session routes, and eco-b0-n's two rounds reported the same marker at the same box. The
+marker lies where the net drops from M2 to M3 on the last M3 track before the SRAM's west edge: the M3 wire
+keeps its 18 nm, the via's M2 enclosure does not. The rounds need a router process of their own, reading
+the database with the keep-outs laid and the marked nets' wires removed; until then B0's ECO stops on this
+marker. A smoke test on a small block had passed, but its trap obstruction was laid before the router's
+first session there, so it did not test the rounds.
 
 The router's own schedule cannot be used on a routed database. Read back, the database gives it markers that
 its own route did not have, and from its fourth pass on it rips up every routed net that a marker touches,

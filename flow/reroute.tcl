@@ -964,6 +964,10 @@ proc routed_markers {report routed} {
 # 5 minutes when it was cut off), so a round has one. A second and a third round widen the keep-outs to one
 # and two pitches and add them on the layers just above and below. The keep-outs stay through the rounds and
 # are removed after them. Returns the markers left on routed nets.
+# OPEN: in one process the rounds do not work (rebuild-b). The router reads the database once in a process and
+# keeps its own copy, so a wire destroyed and a keep-out created after its first session are not in the
+# copy that the round's session routes: eco-b0-n's two rounds reported the same marker at the same box. The
+# rounds need a process of their own, which reads the database with the keep-outs and the wires removed.
 proc routing_layer {level} {
     foreach layer [[ord::get_db_tech] getLayers] {
         if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $level} { return $layer }

@@ -47,6 +47,10 @@ route-j      detailed route   -115.0    -149        -6.9      0         0       
 postroute-l  detailed route   -26.8     -133        -4.7      0         7       32,519 um2, 55.7%
 close-l      detailed route   +6.9      0           +1.3      0         7       32,519 um2, 55.7%
 eco-b0-m     detailed route   n/a       n/a         n/a       0         8       32,519 um2, n/a
+route-k      detailed route   -115.0    -149        -6.9      0         0       32,519 um2, 55.6%
+postroute-m  detailed route   -26.8     -133        -4.7      0         7       32,519 um2, 55.7%
+close-m      detailed route   +6.9      0           +1.3      0         7       32,519 um2, 55.7%
+eco-b0-n     detailed route   n/a       n/a         n/a       0         8       32,519 um2, n/a
 ===========  ===============  ========  ==========  ========  ========  ======  ======================
 
 route-b's DRC figure is the first detailed-route pass; the run had not converged when it was stopped.
@@ -105,3 +109,10 @@ close-l's ``final.def`` is close-k's byte for byte, so the rows of postroute-l a
 postroute-k and close-k, and close-l's timing is signoff-l's. eco-b0-m, B0 on close-l, stopped at the end of
 its route with the same 8 markers as eco-b0-k after the repair phase's whole schedule (38 passes), one of them
 (M2 spacing against an SRAM) on a net that it routed.
+
+route-k, postroute-m, close-m and eco-b0-n are rebuild-b, one ``make signoff`` of 0cd2eda from an empty build
+folder (``runs/rebuild-b.rst``). route-k and postroute-m repeat route-j's and postroute-l's passes and markers;
+close-m's timing is the flow's extraction, with close-l's figures. eco-b0-n, B0 on close-m, ended its route
+with eco-b0-k's 8 markers, one of them (M2 spacing against an SRAM) on a net that it routed; its rounds of
+keep-outs reported the same marker, since the router does not read the database again in the same process,
+and the run was stopped in the third round.

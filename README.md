@@ -21,7 +21,8 @@ are kept at the clock tree's double spacing by obstructions on the tracks beside
 Incremental route in the plan). The post-route stage also resizes a clock buffer whose net is over the clock
 slew target. From route-i's database (an empty build folder, the session before), with the scripts of
 e714a5c, built stage by stage by make and judged by signoff-k (`runs/postroute-j.rst`, `runs/signoff-k.rst`),
-and then by one `make signoff` of 56849d7 from an empty build folder (rebuild-a, `runs/rebuild-a.rst`):
+then by one `make signoff` of 56849d7 from an empty build folder (rebuild-a, `runs/rebuild-a.rst`), and then
+by one of 0cd2eda (rebuild-b, `runs/rebuild-b.rst`):
 
 - A0 (postroute-k, close-k, scripts of e714a5c): **SIGNOFF PASS** (signoff-k, 29 checks passed, record among
   them) and every own script passes. Setup +6.9 ps at SS, +143.3 ps at TT and +192.2 ps at FF, hold +3.5 ps
@@ -31,11 +32,16 @@ and then by one `make signoff` of 56849d7 from an empty build folder (rebuild-a,
   M2, against 820.4 um on close-i). rebuild-a built A0 again from synthesis with 56849d7 (route-j,
   postroute-l, close-l); close-l's `final.def` is close-k's byte for byte, signoff-l, its whole sign-off run,
   gives SIGNOFF PASS with signoff-k's figures, and every own script passes again (`runs/rebuild-a.rst`,
-  `runs/signoff-l-excerpts.txt`).
+  `runs/signoff-l-excerpts.txt`). rebuild-b built A0 once more with 0cd2eda (route-k, postroute-m, close-m)
+  with the same passes, swaps and figures on the flow's extraction (`runs/rebuild-b.rst`).
 - B0: eco-b0-k (e714a5c) stopped at the end of its route with one marker on a net that it routed (M2 spacing
   between net `_005486_` and the bank-0 way-1 pattern SRAM), after its repair phase had ended on the four-pass
   rule. eco-b0-m, the same ECO in rebuild-a with 0154652, ran the repair phase's whole schedule (38 passes)
-  and stopped on the same marker, so B0 has no result and no sign-off run with these scripts. The net's pins
+  and stopped on the same marker. eco-b0-n, the same ECO in rebuild-b with 0cd2eda, ended its route on
+  the four-pass rule at the same marker and sent it to rounds of keep-outs and a router session of their
+  own, which reported the same marker at the same box: the router reads the database once in a process, so
+  the removed wire and the keep-outs were not in the copy that it routed (`runs/rebuild-b.rst`). B0 has no
+  result and no sign-off run with these scripts. The net's pins
   changed because the ECO put a hold buffer before one of its loads (`_100185_/A1`, below the macro), so it
   is routed again whole; A0's
   route of it is clean (`runs/rebuild-a.rst`). eco-b0-j, the ECO on close-j with
@@ -47,7 +53,9 @@ and then by one `make signoff` of 56849d7 from an empty build folder (rebuild-a,
 Neither level of this build is a release. rebuild-a, one `make signoff` of 56849d7 on a clean checkout with
 an empty build folder, rebuilt A0 from synthesis in 3 h 14 min of stages and stopped in B0's ECO after 4 h
 25 min in all, on the marker above; with B0 passing, the run would have taken about 5 h 10 min on that day's
-machine, over the 5 h asked (`runs/rebuild-a.rst`). Two earlier make runs from empty, of d3cba17 and
+machine, over the 5 h asked (`runs/rebuild-a.rst`). rebuild-b, the same with 0cd2eda, rebuilt A0 in 3 h 28 min
+of stages on a slower day, reached the end of B0's route after 1 h 11 min more, and was stopped in the third
+round of keep-outs at 4 h 58 min (`runs/rebuild-b.rst`). Two earlier make runs from empty, of d3cba17 and
 cbe4ec7, were stopped in the session before (`runs/postroute-j.rst`).
 
 The RTL is frozen (commit 41f4f77) with one change since, a register stage in the issue queue's duplicate
@@ -171,10 +179,20 @@ Open, and weaknesses that are known:
   and report, and 1 h 11 min for B0's ECO to its stop, at most 37.0 GB (`runs/rebuild-a.rst`). With B0's
   close, the sign-off runs and the own scripts the flow would take about 5 h 10 min on that day's machine,
   over the 5 h asked; the detailed route alone ran 1 h 33 min against route-i's 1 h 16 min with the same
-  passes.
-- `make signoff` starts the two sign-off runs only when both levels are built, so when B0's ECO stops, make
-  judges neither level; rebuild-a's A0 was judged by a sign-off run started by hand on the same build folder
-  (signoff-l).
+  passes. rebuild-b, of 0cd2eda, stopped on the same marker; its stages took 49 min to the global route,
+  1 h 42 min for the detailed route, 49 min for A0's post-route stage, 8 min for A0's close, GDS and report,
+  1 h 11 min for B0's ECO to the end of its route and about 10 min for each round (`runs/rebuild-b.rst`).
+  That is 4 h 39 min before B0's close and the sign-off runs on that day's machine, so even with the marker
+  gone the flow would not fit in 5 h without a shorter stage: the flow time is open.
+- `make signoff` starts A0's sign-off run only once B0's ECO has routed (it then runs beside B0's close and
+  sign-off run), so when B0's ECO stops, make judges neither level; rebuild-a's and rebuild-b's A0 were
+  judged by sign-off runs started by hand on the same build folder (signoff-l, signoff-m).
+- B0's ECO stops on one marker that the router leaves on a net that it routed again (`_005486_`, where it
+  drops from M2 to M3 on the last M3 track before the bank-0 way-1 pattern SRAM: the via's M2 enclosure is
+  13 nm from the SRAM for 18). The rounds of keep-outs in `flow/reroute.tcl` (LEFTOVER MARKERS) do not work
+  in the stage's own process, since the router keeps its first copy of the database; they need a process of
+  their own, not yet written. The smoke test that the rounds passed on a small block had laid its trap before
+  the router's first session, so it did not test them (`runs/rebuild-b.rst`).
 
 The block is one flat level, so there is no hierarchy to time flat. The project's own scripts stand in where
 the sign-off command does not measure: the scan shift simulation, the four-state simulation of the control
@@ -202,7 +220,8 @@ project needs installed. The ASAP7 platform files are read where they lie under
 | `make cts`, `stitch`, `hold`, `grt`, `route`, `postroute`, `close`, `gds` | the stages after placement in that order: clock tree, scan chains in leaf clock order, hold repair in both modes, global route with its repairs, detailed route (after the congestion-band check), a route that meets every limit kept as it is or else repair on extracted parasitics (clock leaf buffers, slew, setup, hold) with a route of the changed nets, threshold swaps on the route's own extraction and fill, GDS; `BUILD=build/NAME` picks the build folder |
 | `make eco_b0` | the B0 ECO on A0's final database into `build/NAME_b0`, with its route, close stage and touched list |
 | `make views` (`views_a0`, `views_b0`) | the hand-off views of A0 and B0 in `build/NAME/views`: GDS, abstract LEF, a Liberty model at SS, TT and FF (each read back against the ports), netlist, SPEF for each corner and the SDC of each mode (`doc/integration.rst`) |
-| `make signoff` | the whole flow to GDS for A0 and B0, a whole `signoff run` of each level and the project's own scripts |
+| `make signoff` | the whole flow to GDS for A0 and B0, a whole `signoff run` of each level and the project's own scripts; once B0's ECO has routed, A0's sign-off run and own scripts go beside B0's close, GDS, report and sign-off run, and B0's own scripts follow |
+| `make own_checks`, `own_checks_b0` | each level's own scripts, side by side (`scripts/run_jobs.sh`), each with its log under the level's `logs/own/` |
 
 Each flow step appends its wall time and peak memory (GNU time) to `logs/stage_times.txt` in its build folder.
 
