@@ -121,4 +121,29 @@ step; it was not written in this session.
 A0: signoff-m
 -------------
 
-Filled in below when the run ends.
+signoff-m, the whole sign-off run of A0 on close-m, was started by hand on the rebuild's build folder once
+make had been stopped (``signoff run signoff/veery_pf.toml -D flow=flow --out build/signoff/veery_pf``, 15 min
+14 s, at most 8.9 GB, alone on the machine), followed by ``make own_checks`` (2 min 22 s, the scripts side by
+side through ``scripts/run_jobs.sh``, at most 2.0 GB in one process). Excerpts are in
+``runs/signoff-m-excerpts.txt``. It gives signoff-l's figures:
+
+=====================  ===================================================
+check                  A0, close-m (signoff-m)
+=====================  ===================================================
+verdict                SIGNOFF PASS, 29 passed, record among them
+setup at SS / TT / FF  +6.9 / +143.3 / +192.2 ps
+hold at SS / TT / FF   +3.5 / +5.1 / +1.3 ps
+data slew              0 pins over 300 ps, worst 259.9 ps at SS (``place13380/A``)
+register / port skew   58.8 / 25.0 ps at SS
+clock slew at TT       36.1 ps at worst (limit 60 ps)
+routing, DRC, LVS      pass: 0 router markers, DRC deck and LVS pass
+power, IR drop         85.19 mW at TT, 2.17% on VDD
+cells, wire            68,420 placed, 55.7% utilization, 852,766 um of wire
+=====================  ===================================================
+
+Every own script of A0 passes (``own_checks: PASS``): the four-state simulations of the RTL and the netlist,
+the scan shift, the SLVT share (844 of 68,420 cells, 1.2%), the hold-buffer share (1,923 hold buffers, 1.39% of
+cell area), the clock slew check (worst 110.5 ps at SS and 108.5 ps at FF, at
+``u_pattern_table.g_read_gate[1].u_clock_gate.u_icg_5/CLK``, on the sign-off run's extraction), the clock
+figures, and the wire within the clock rule's spacing (7.6 um, 19 net pairs). Run one after another on
+rebuild-a, the same scripts took 5 min 35 s.

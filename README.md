@@ -33,7 +33,9 @@ by one of 0cd2eda (rebuild-b, `runs/rebuild-b.rst`):
   postroute-l, close-l); close-l's `final.def` is close-k's byte for byte, signoff-l, its whole sign-off run,
   gives SIGNOFF PASS with signoff-k's figures, and every own script passes again (`runs/rebuild-a.rst`,
   `runs/signoff-l-excerpts.txt`). rebuild-b built A0 once more with 0cd2eda (route-k, postroute-m, close-m)
-  with the same passes, swaps and figures on the flow's extraction (`runs/rebuild-b.rst`).
+  with the same passes, swaps and figures on the flow's extraction; signoff-m, its whole sign-off run started
+  by hand, gives SIGNOFF PASS with signoff-l's figures, and every own script passes (`runs/rebuild-b.rst`,
+  `runs/signoff-m-excerpts.txt`).
 - B0: eco-b0-k (e714a5c) stopped at the end of its route with one marker on a net that it routed (M2 spacing
   between net `_005486_` and the bank-0 way-1 pattern SRAM), after its repair phase had ended on the four-pass
   rule. eco-b0-m, the same ECO in rebuild-a with 0154652, ran the repair phase's whole schedule (38 passes)
