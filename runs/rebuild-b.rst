@@ -116,7 +116,23 @@ A test of the rounds must lay the trap after the router's first session.
 
 The rounds therefore need a process of their own: the stage writes its database with the marked nets'
 wires removed and the keep-outs in place, and a new process reads it and routes those nets. That is the next
-step; it was not written in this session.
+step; it is not written yet.
+
+One trial of a round in a process of its own was run by hand after signoff-m, on ``eco_b0_unclean.odb`` (the
+database at the end of eco-b0-n's schedule, with the neighbour-track obstructions and the lifted clock rules
+still in it): a keep-out on M2 over the marker's box grown by the spacing, the wire of ``_005486_`` removed,
+then ``detailed_route -single_step_dr`` and the round's schedule from ``flow/reroute.tcl`` on 14 threads. The
+router read the design this time (``DRT-0150``), but its first pass stopped at once with::
+
+    [ERROR DRT-1231] Pin u_event_counters.counter_value\[32\]$_SDFF_PP0_/SE does not have access point
+    [ERROR DRT-0002] Detailed routing has not been run yet.
+
+after 3 min 18 s at 28.2 GB. The flop is not one that the ECO touched. ``route_passes`` catches DRT-1231 and
+goes on to the next pass, but it then asks the router for its marker count, and when the cut pass is the
+session's first, no pass has ended and the router stops with DRT-0002. That is a fault of ``route_passes``
+that the stages have not met so far (their DRT-1231 came in later passes): a session whose first pass is cut
+short stops the stage. The trial was not run again with another first tile offset, for want of time in the
+session, so whether a round in a process of its own clears the marker is not known.
 
 A0: signoff-m
 -------------

@@ -194,7 +194,10 @@ Open, and weaknesses that are known:
   13 nm from the SRAM for 18). The rounds of keep-outs in `flow/reroute.tcl` (LEFTOVER MARKERS) do not work
   in the stage's own process, since the router keeps its first copy of the database; they need a process of
   their own, not yet written. The smoke test that the rounds passed on a small block had laid its trap before
-  the router's first session, so it did not test them (`runs/rebuild-b.rst`).
+  the router's first session, so it did not test them. One trial of a round in a process of its own, on
+  eco-b0-n's database, stopped in its first pass on DRT-1231 at a flop that the ECO did not touch, and
+  `route_passes` then failed asking for the marker count of a session that had ended no pass (DRT-0002): a
+  first pass cut short by DRT-1231 stops the stage, a fault not yet mended (`runs/rebuild-b.rst`).
 
 The block is one flat level, so there is no hierarchy to time flat. The project's own scripts stand in where
 the sign-off command does not measure: the scan shift simulation, the four-state simulation of the control
