@@ -131,8 +131,9 @@ after 3 min 18 s at 28.2 GB. The flop is not one that the ECO touched. ``route_p
 goes on to the next pass, but it then asks the router for its marker count, and when the cut pass is the
 session's first, no pass has ended and the router stops with DRT-0002. That is a fault of ``route_passes``
 that the stages have not met so far (their DRT-1231 came in later passes): a session whose first pass is cut
-short stops the stage. The trial was not run again with another first tile offset, for want of time in the
-session, so whether a round in a process of its own clears the marker is not known.
+short stops the stage. A second trial, whose first pass used tile offset -2 (the schedule's sixth), got past
+that point but had not ended its first pass after 7 minutes, when it was stopped at the end of the session's
+working time, so whether a round in a process of its own clears the marker is not known.
 
 A0: signoff-m
 -------------
