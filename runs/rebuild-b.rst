@@ -16,8 +16,8 @@ router session of their own (LEFTOVER MARKERS in ``flow/reroute.tcl``), ends the
 four-pass rule again, and runs A0's sign-off beside B0's close and sign-off.
 
 eco-b0-n ended its route with the same marker as eco-b0-k, and its rounds could not move it (below). The run
-was stopped by hand at 14:33, during the third round, since the cause was then clear and the round could not
-change the result; A0's sign-off run and own scripts were then started by hand on the same build folder
+was stopped at 14:33, during the third round, since the cause was then clear and the round could not
+change the result; A0's sign-off run and own scripts were then started outside make on the same build folder
 (signoff-m), as ``make signoff`` runs them only once B0's ECO has ended.
 
 Each stage's wall time and peak memory, as GNU time wrote them to ``logs/stage_times.txt`` (kB read as 1,000
@@ -118,7 +118,7 @@ The rounds therefore need a process of their own: the stage writes its database 
 wires removed and the keep-outs in place, and a new process reads it and routes those nets. That is the next
 step; it is not written yet.
 
-One trial of a round in a process of its own was run by hand after signoff-m, on ``eco_b0_unclean.odb`` (the
+One trial of a round in a process of its own was run outside make after signoff-m, on ``eco_b0_unclean.odb`` (the
 database at the end of eco-b0-n's schedule, with the neighbour-track obstructions and the lifted clock rules
 still in it): a keep-out on M2 over the marker's box grown by the spacing, the wire of ``_005486_`` removed,
 then ``detailed_route -single_step_dr`` and the round's schedule from ``flow/reroute.tcl`` on 14 threads. The
@@ -138,7 +138,7 @@ working time, so whether a round in a process of its own clears the marker is no
 A0: signoff-m
 -------------
 
-signoff-m, the whole sign-off run of A0 on close-m, was started by hand on the rebuild's build folder once
+signoff-m, the whole sign-off run of A0 on close-m, was started outside make on the rebuild's build folder once
 make had been stopped (``signoff run signoff/veery_pf.toml -D flow=flow --out build/signoff/veery_pf``, 15 min
 14 s, at most 8.9 GB, alone on the machine), followed by ``make own_checks`` (2 min 22 s, the scripts side by
 side through ``scripts/run_jobs.sh``, at most 2.0 GB in one process). Excerpts are in

@@ -34,7 +34,7 @@ by one of 0cd2eda (rebuild-b, `runs/rebuild-b.rst`):
   gives SIGNOFF PASS with signoff-k's figures, and every own script passes again (`runs/rebuild-a.rst`,
   `runs/signoff-l-excerpts.txt`). rebuild-b built A0 once more with 0cd2eda (route-k, postroute-m, close-m)
   with the same passes, swaps and figures on the flow's extraction; signoff-m, its whole sign-off run started
-  by hand, gives SIGNOFF PASS with signoff-l's figures, and every own script passes (`runs/rebuild-b.rst`,
+  outside make, gives SIGNOFF PASS with signoff-l's figures, and every own script passes (`runs/rebuild-b.rst`,
   `runs/signoff-m-excerpts.txt`).
 - B0: eco-b0-k (e714a5c) stopped at the end of its route with one marker on a net that it routed (M2 spacing
   between net `_005486_` and the bank-0 way-1 pattern SRAM), after its repair phase had ended on the four-pass
@@ -188,7 +188,7 @@ Open, and weaknesses that are known:
   gone the flow would not fit in 5 h without a shorter stage: the flow time is open.
 - `make signoff` starts A0's sign-off run only once B0's ECO has routed (it then runs beside B0's close and
   sign-off run), so when B0's ECO stops, make judges neither level; rebuild-a's and rebuild-b's A0 were
-  judged by sign-off runs started by hand on the same build folder (signoff-l, signoff-m).
+  judged by sign-off runs started outside make on the same build folder (signoff-l, signoff-m).
 - B0's ECO stops on one marker that the router leaves on a net that it routed again (`_005486_`, where it
   drops from M2 to M3 on the last M3 track before the bank-0 way-1 pattern SRAM: the via's M2 enclosure is
   13 nm from the SRAM for 18). The rounds of keep-outs in `flow/reroute.tcl` (LEFTOVER MARKERS) do not work
