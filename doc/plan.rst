@@ -730,24 +730,23 @@ passes, and each marker that is left must lie between nets that the stage did no
 repair phase ran its whole schedule instead; on A0 the 19 passes after the rule's stop changed no wire
 (close-l's DEF is close-k's byte for byte, ``runs/rebuild-a.rst``), and on B0 they left the marker below.
 
-A marker left on a routed net goes to rounds of its own (LEFTOVER MARKERS in ``flow/reroute.tcl``). eco-b0-k
-and eco-b0-m each ended with one, M2 spacing of 13 nm for 18 between net ``_005486_`` and the bank-0 way-1
-pattern SRAM, in the strip at the SRAM's west edge where its read pins are reached; the repair passes met it
-again at every cost level. In a round, each such marker gets a routing obstruction over its box on its layer,
-grown by the layer's spacing; the nets that the markers name lose their wires; and a new router session
-routes them, with every other wire in place, in one incremental pass and then the repair phase, both under
-the four-pass rule. A second and a third round grow the obstructions by one and two pitches and add them on
-the routing layers above and below. The obstructions are removed after the rounds, and a marker still left
-on a routed net stops the stage.
+A marker left on a routed net stops the stage, which writes its database as the route left it
+(``NAME_unclean.odb``) and names each such marker (LEFTOVER MARKERS in ``flow/reroute.tcl``). eco-b0-k,
+eco-b0-m and eco-b0-n each ended with one, M2 spacing of 13 nm for 18 between net ``_005486_`` and the bank-0
+way-1 pattern SRAM, where the net drops from M2 to M3 on the last M3 track before the SRAM's west edge: the M3
+wire keeps its 18 nm, the via's M2 enclosure does not. The repair passes met it again at every cost level.
 
-The rounds do not work as written (rebuild-b, ``runs/rebuild-b.rst``): the router reads the database once in
-a process and routes its own copy, so the wire removed and the obstructions laid after its first session are
-not in what a round's session routes, and eco-b0-n's two rounds reported the same marker at the same box. The
-marker lies where the net drops from M2 to M3 on the last M3 track before the SRAM's west edge: the M3 wire
-keeps its 18 nm, the via's M2 enclosure does not. The rounds need a router process of their own, reading
-the database with the keep-outs laid and the marked nets' wires removed; until then B0's ECO stops on this
-marker. A smoke test on a small block had passed, but its trap obstruction was laid before the router's
-first session there, so it did not test the rounds.
+0cd2eda sent such markers to rounds in the same process: a routing obstruction over each marker, the marked
+nets' wires removed, and a new router session. They reported the same marker at the same box (rebuild-b,
+``runs/rebuild-b.rst``), since the router reads the database once in a process and routes its own copy,
+which holds neither the obstruction nor the removal, and they were taken out again. A round needs a router
+process of its own, reading the database with the obstructions laid and the wires removed; it is not
+written, so B0's ECO stops on this marker. A smoke test on a small block had passed the rounds, but its trap
+obstruction was laid before the router's first session there, so it did not test them.
+
+A pass that the router cuts short with DRT-1231 (a pin whose access points lie outside a tile) is logged and
+the route goes on with the next pass. When it is a session's first pass the router has no marker count yet,
+so that pass counts as run with none, and a route in which no pass ended stops the stage.
 
 The router's own schedule cannot be used on a routed database. Read back, the database gives it markers that
 its own route did not have, and from its fourth pass on it rips up every routed net that a marker touches,

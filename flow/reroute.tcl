@@ -826,8 +826,8 @@ proc count_markers {report} {
 # whose post-route stage had stopped at pass 18 on the rule (rebuild-a); eco-b0-m's passes at eight
 # times the costs left the one M2 spacing marker against an SRAM that eco-b0-k's rule had left before them.
 # The later passes changed nothing, so the rule ends both phases.
-# A marker left on a routed net after the schedule goes to the rounds below (LEFTOVER MARKERS); one left after
-# them stops the stage. ROUTE_END_ITER bounds the passes, for trials.
+# A marker left on a routed net stops the stage, after the database is written as the schedule left it
+# (LEFTOVER MARKERS). ROUTE_END_ITER bounds the passes, for trials.
 proc route_changed_nets {stage routed} {
     if {[skip_detailed_route $stage]} return
     set reports $::build/reports
@@ -845,15 +845,23 @@ proc route_changed_nets {stage routed} {
     set pass [route_passes $stage 0 $limit [dr_schedule]]
     drt::step_end
 
+    # A route whose passes all stopped early has no count, and may have written no report to read.
+    if {$::dr_last_markers < 0} {
+        error "$stage: no pass of the route ended, so its markers are unknown"
+    }
+    if {$::dr_last_markers > 0 && ![file exists $report]} {
+        error "$stage: $::dr_last_markers markers after the last pass but no $report"
+    }
     set marks [routed_markers $report $routed]
     puts "$stage: [count_markers $report] DRC markers after $pass passes ($::pin_access_stops cut short by DRT-1231), [llength $marks] of them on nets that this stage routed"
-    if {[llength $marks] && $pass != $limit} {
+    if {[llength $marks]} {
         # The database as the schedule left it, for diagnosis; it still holds the route's obstructions.
         write_db $::build/${stage}_unclean.odb
-        set marks [reroute_marked_nets $stage $routed $marks]
-    }
-    if {[llength $marks]} {
-        error "$stage: [llength $marks] router markers on the nets that it routed; see ${stage}_drc.rpt"
+        foreach mark $marks {
+            lassign $mark names layer x1 y1 x2 y2 type
+            puts "$stage: $type on $layer at ($x1, $y1) - ($x2, $y2): [join $names {, }]"
+        }
+        error "$stage: [llength $marks] router markers on the nets that it routed; see ${stage}_drc.rpt and ${stage}_unclean.odb"
     }
     check_antennas -report_file $reports/${stage}_antennas.rpt
 }
@@ -885,10 +893,12 @@ proc dr_schedule {} {
     return [list $first $later]
 }
 
-# Runs a schedule, numbering the passes from pass on. Returns the number of the next pass.
+# Runs a schedule, numbering the passes from pass on. Returns the number of the next pass, and leaves the last
+# marker count that the router gave in ::dr_last_markers (-1 if no pass ended).
 proc route_passes {stage pass limit schedule} {
     set drc $::dr_drc
     set markers -1
+    set ::dr_last_markers -1
     foreach phase_name {incremental repair} phase $schedule {
         set best -1
         set stalled 0
@@ -899,18 +909,28 @@ proc route_passes {stage pass limit schedule} {
             # access points (postroute-j, pass 2, tile offset -5: u_region_table.entry_tag[1763]$_DFF_P_/D).
             # The route then goes on with the next pass, whose tiles have other edges, and the markers that
             # it counts judge the result as for any pass. Any other error stops the stage.
+            # When the first pass of a session is cut short, the router has no count yet (DRT-0002 on
+            # eco-b0-n's database read back in a process of its own, rebuild-b); the pass then counts as run,
+            # with no markers to judge, and the next pass follows.
             set kind [expr {[lindex $arguments 7] == $drc ? "repair" : "incremental"}]
+            set cut 0
             if {[catch {drt::step_dr {*}$arguments} message options]} {
                 if {![string match *DRT-1231* $message]} {
                     return -options $options $message
                 }
                 incr ::pin_access_stops
                 set kind "$kind, cut short by DRT-1231"
+                set cut 1
             }
-            set markers [drt::detailed_route_num_drvs]
-            puts "$stage: pass $pass ($kind), $markers markers"
             incr pass
             incr run
+            if {$cut && $::dr_last_markers < 0} {
+                puts "$stage: pass [expr {$pass - 1}] ($kind), no count yet"
+                continue
+            }
+            set markers [drt::detailed_route_num_drvs]
+            set ::dr_last_markers $markers
+            puts "$stage: pass [expr {$pass - 1}] ($kind), $markers markers"
             if {$markers == 0} break
             if {$best < 0 || $markers < $best} {
                 set best $markers
@@ -950,82 +970,14 @@ proc routed_markers {report routed} {
 }
 
 # LEFTOVER MARKERS
-# eco-b0-k and eco-b0-m (on close-k and close-l, the same database) ended their route with one marker on a net
-# that they routed, eco-b0-k on the stall rule and eco-b0-m after the whole schedule: M2 spacing between a wire
-# of _005486_ and the bank-0 way-1 SRAM's obstruction, 13 nm for 18, in the strip along the SRAM's left edge
-# where its read pins are reached. The repair passes of four cost levels met it again in each tile, on a net
-# amid other routes that were still moving. Such a net is therefore routed once more in rounds, with all else
-# routed: each marker gets a keep-out (a routing obstruction) over its box on its layer, grown by the layer's
-# spacing, so that the net cannot meet the same shape again; the nets that the markers name lose their wires;
-# and a router session of its own routes them in one incremental pass (the schedule's fourth, not bound to the
-# guides) and then the repair phase of the schedule, which the stall rule ends once the markers stop falling.
-# An incremental pass visits every tile of the die whatever it routes (eco-b0-m's fourth pass, with few nets
-# left to route, took 3 min 34 s; a trial on close-l with two nets unrouted was still in its first pass after
-# 5 minutes when it was cut off), so a round has one. A second and a third round widen the keep-outs to one
-# and two pitches and add them on the layers just above and below. The keep-outs stay through the rounds and
-# are removed after them. Returns the markers left on routed nets.
-# OPEN: in one process the rounds do not work (rebuild-b). The router reads the database once in a process and
-# keeps its own copy, so a wire destroyed and a keep-out created after its first session are not in the
-# copy that the round's session routes: eco-b0-n's two rounds reported the same marker at the same box. The
-# rounds need a process of their own, which reads the database with the keep-outs and the wires removed.
-proc routing_layer {level} {
-    foreach layer [[ord::get_db_tech] getLayers] {
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $level} { return $layer }
-    }
-    error "no routing layer at level $level"
-}
-
-proc reroute_marked_nets {stage routed marks} {
-    set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set dbu [$block getDbUnitsPerMicron]
-    set report $::build/reports/${stage}_drc.rpt
-    set keepouts {}
-    set round 0
-    while {[llength $marks] && $round < 3} {
-        incr round
-        set nets {}
-        foreach mark $marks {
-            lassign $mark names layer_name x1 y1 x2 y2 type
-            foreach name $names { dict set nets $name 1 }
-            set layer [$tech findLayer $layer_name]
-            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-            set layers [list $layer]
-            if {$round > 1} {
-                set lowest [[$tech findLayer $::min_routing_layer] getRoutingLevel]
-                set highest [[$tech findLayer $::max_routing_layer] getRoutingLevel]
-                foreach level [list [expr {[$layer getRoutingLevel] - 1}] [expr {[$layer getRoutingLevel] + 1}]] {
-                    if {$level >= $lowest && $level <= $highest} {
-                        lappend layers [routing_layer $level]
-                    }
-                }
-            }
-            foreach keep $layers {
-                set grow [expr {$round == 1 ? [$keep getSpacing] : ($round - 1) * [$keep getPitch]}]
-                set box [list [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
-                    [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
-                lappend keepouts [odb::dbObstruction_create $block $keep {*}$box]
-                puts [format "%s: round %d, keep-out on %s over %s for %s (%s)" $stage $round [$keep getName] \
-                    [lmap v $box {format %.3f [expr {double($v) / $dbu}]}] [join $names ,] $type]
-            }
-        }
-        foreach name [dict keys $nets] {
-            set net [dict get $routed $name]
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-        puts "$stage: round $round routes [dict size $nets] nets again: [join [dict keys $nets] {, }]"
-        detailed_route -single_step_dr -output_drc $report -verbose 1
-        lassign [dr_schedule] first later
-        set pass [route_passes "$stage round $round" 0 -1 [list [list [lindex $first 3]] $later]]
-        drt::step_end
-        set marks [routed_markers $report $routed]
-        puts "$stage: round $round, [count_markers $report] DRC markers after $pass passes, [llength $marks] of them on nets that this stage routed"
-    }
-    foreach keepout $keepouts {
-        odb::dbObstruction_destroy $keepout
-    }
-    return $marks
-}
+# eco-b0-k, eco-b0-m and eco-b0-n (on close-k, close-l and close-m, the same database) end their route with
+# one marker on a net that they routed: M2 spacing of 13 nm for 18 between net _005486_, where it drops from
+# M2 to M3 on the last M3 track before the bank-0 way-1 SRAM, and the SRAM's obstruction. The repair passes of
+# every cost level meet it again. Rounds that laid a keep-out over such a marker, removed the net's wires and
+# started a second router session in the same process reported the same marker at the same box (rebuild-b):
+# the router reads the database once in a process and routes its own copy, which holds neither the keep-out
+# nor the removal. They were therefore taken out. Such a round needs a router process of its own that reads
+# the written database; that is not written yet, so the stage stops and leaves ${stage}_unclean.odb.
 
 # Guides of every routed clock net, set aside for the route and put back after it.
 proc set_aside_clock_guides {nets} {

@@ -59,7 +59,8 @@ four-pass rule with the 7 markers between obstruction ends and clock wires::
 Its detailed route took 42 min 45 s. close-m made close-l's 14 setup and 11 hold swaps and ends at close-l's
 figures: setup +6.9 ps at SS and +192.8 ps at FF, hold +3.5 ps at SS and +1.3 ps at FF on the flow's
 extraction, 68,420 cells, 1,923 hold buffers, register spread 58.8 ps at SS and 45.9 ps at FF. close-l's DEF
-was not kept, so the two DEFs were not compared byte for byte.
+was not kept, so the two DEFs were not compared byte for byte; close-m's layout picture is close-k's
+(``runs/close-k.png``) byte for byte (``cmp``).
 
 B0: eco-b0-n and the rounds
 ---------------------------
@@ -116,7 +117,8 @@ A test of the rounds must lay the trap after the router's first session.
 
 The rounds therefore need a process of their own: the stage writes its database with the marked nets'
 wires removed and the keep-outs in place, and a new process reads it and routes those nets. That is the next
-step; it is not written yet.
+step; it is not written yet. The rounds in the stage's own process were taken out after this run, so the
+stage stops on such a marker at once, after writing ``NAME_unclean.odb`` and naming the marker in its log.
 
 One trial of a round in a process of its own was run outside make after signoff-m, on ``eco_b0_unclean.odb`` (the
 database at the end of eco-b0-n's schedule, with the neighbour-track obstructions and the lifted clock rules
@@ -129,9 +131,12 @@ router read the design this time (``DRT-0150``), but its first pass stopped at o
 
 after 3 min 18 s at 28.2 GB. The flop is not one that the ECO touched. ``route_passes`` catches DRT-1231 and
 goes on to the next pass, but it then asks the router for its marker count, and when the cut pass is the
-session's first, no pass has ended and the router stops with DRT-0002. That is a fault of ``route_passes``
-that the stages have not met so far (their DRT-1231 came in later passes): a session whose first pass is cut
-short stops the stage. A second trial, whose first pass used tile offset -2 (the schedule's sixth), got past
+session's first, no pass has ended and the router stops with DRT-0002. That was a fault of ``route_passes``
+that the stages had not met before (their DRT-1231 came in later passes): a session whose first pass was cut
+short stopped the stage. Since then such a pass counts as run with no count and the route goes on, and a
+route in which no pass ended stops the stage, as does a count above 0 with no report; a stand-in router in
+``tclsh`` whose first pass stops with DRT-1231 gave DRT-0002 with the earlier ``route_passes`` and ran its
+schedule with the new one. A second trial, whose first pass used tile offset -2 (the schedule's sixth), got past
 that point but had not ended its first pass after 7 minutes, when it was stopped at the end of the session's
 working time, so whether a round in a process of its own clears the marker is not known.
 

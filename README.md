@@ -191,13 +191,15 @@ Open, and weaknesses that are known:
   judged by sign-off runs started outside make on the same build folder (signoff-l, signoff-m).
 - B0's ECO stops on one marker that the router leaves on a net that it routed again (`_005486_`, where it
   drops from M2 to M3 on the last M3 track before the bank-0 way-1 pattern SRAM: the via's M2 enclosure is
-  13 nm from the SRAM for 18). The rounds of keep-outs in `flow/reroute.tcl` (LEFTOVER MARKERS) do not work
-  in the stage's own process, since the router keeps its first copy of the database; they need a process of
-  their own, not yet written. The smoke test that the rounds passed on a small block had laid its trap before
+  13 nm from the SRAM for 18). 0cd2eda's rounds of keep-outs did not work in the stage's own process, since
+  the router keeps its first copy of the database, and were taken out again; a round needs a router process
+  of its own, not yet written. The smoke test that the rounds passed on a small block had laid its trap before
   the router's first session, so it did not test them. One trial of a round in a process of its own, on
   eco-b0-n's database, stopped in its first pass on DRT-1231 at a flop that the ECO did not touch, and
-  `route_passes` then failed asking for the marker count of a session that had ended no pass (DRT-0002): a
-  first pass cut short by DRT-1231 stops the stage, a fault not yet mended (`runs/rebuild-b.rst`).
+  `route_passes` then failed asking for the marker count of a session that had ended no pass (DRT-0002);
+  since then such a pass counts as run with no count, and a route in which no pass ended stops the stage
+  (`runs/rebuild-b.rst`). A second trial was stopped inside its first pass, so whether a round in its own
+  process clears the marker is not known.
 
 The block is one flat level, so there is no hierarchy to time flat. The project's own scripts stand in where
 the sign-off command does not measure: the scan shift simulation, the four-state simulation of the control
