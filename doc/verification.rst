@@ -427,8 +427,8 @@ output, time-out).
    * - ``scripts/run_jobs.sh``
      - Runs a level's own scripts side by side for ``make own_checks`` and ``make own_checks_b0``, each into
        its own log under the level's ``logs/own/``, prints every log once all have ended, and fails naming
-       each script that failed; it also fails when it reads no job or two jobs of one name. It judges
-       nothing itself.
+       each script that failed; it also fails, and starts nothing, when it reads no job, a job without a
+       command or two jobs of one name. It judges nothing itself.
    * - ``scripts/pin_map.py``
      - Pin map of the final DEF by edge, layer and span for the integration notes. Every signal pin must lie
        on the die's edge, and the PINS section must hold its declared count.
@@ -468,7 +468,7 @@ a line with one field too many and a file without pins. Both ran on close-i and 
 own checks (``runs/signoff-j.rst``).
 
 ``run_jobs.sh`` failed on a list with one job that exits non-zero (``run_jobs_check: FAIL: bad``, in ``make
-ci`` as ``run-jobs-check``), on an empty list and on two jobs of one name. ``make own_checks`` on a build folder
+ci`` as ``run-jobs-check``), on an empty list, on a job without a command and on two jobs of one name, starting none of them. ``make own_checks`` on a build folder
 without a database failed on every script that reads one and on both clock scripts for want of the sign-off
 run's SPEF, while the four-state simulation of the RTL passed beside them.
 

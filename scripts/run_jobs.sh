@@ -12,8 +12,9 @@ fi
 logdir=$1
 label=$2
 mkdir -p "$logdir"
+# Every line is read and checked before any job starts, so a bad list starts nothing.
 names=()
-pids=()
+commands=()
 while read -r name command; do
     [ -z "$name" ] && continue
     for seen in "${names[@]}"; do
@@ -26,14 +27,18 @@ while read -r name command; do
         echo "$label: job $name has no command"
         exit 1
     fi
-    bash -o pipefail -c "$command" > "$logdir/$name.log" 2>&1 < /dev/null &
     names+=("$name")
-    pids+=($!)
+    commands+=("$command")
 done
 if [ ${#names[@]} -eq 0 ]; then
     echo "$label: no jobs read"
     exit 1
 fi
+pids=()
+for i in "${!names[@]}"; do
+    bash -o pipefail -c "${commands[$i]}" > "$logdir/${names[$i]}.log" 2>&1 < /dev/null &
+    pids+=($!)
+done
 failed=""
 for i in "${!names[@]}"; do
     if wait "${pids[$i]}"; then status=pass; else status=FAIL; failed="$failed ${names[$i]}"; fi
