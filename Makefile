@@ -9,6 +9,9 @@ SDC_DIR ?= flow
 NUM_THREADS := 4
 # Detailed route runs alone, so it takes most of the machine.
 ROUTE_THREADS := 14
+# Placement, the clock tree, hold repair and the global-route stage also run alone in the flow, and their
+# databases are the same at 14 threads as at 4 (DEF and global-route guides compared, runs/threads-a.rst).
+STAGE_THREADS := 14
 # Bound or leave out detailed route for trials on a database that is not clean; empty in the flow.
 ROUTE_END_ITER ?=
 SKIP_DETAILED_ROUTE ?=
@@ -64,7 +67,7 @@ scan: $(BUILD)/scan.odb
 $(BUILD)/place.inputs: $(BUILD)/scan.odb FORCE
 	$(call stamp,$< flow/place.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
 $(BUILD)/place.odb: $(BUILD)/place.inputs
-	$(call timed,$(BUILD),place) $(OPENROAD) flow/place.tcl -log $(BUILD)/logs/place.log
+	NUM_THREADS=$(STAGE_THREADS) $(call timed,$(BUILD),place) $(OPENROAD) flow/place.tcl -log $(BUILD)/logs/place.log
 place: $(BUILD)/place.odb
 
 $(BUILD)/report_place.inputs: $(BUILD)/place.odb FORCE
@@ -78,7 +81,7 @@ report_place: $(BUILD)/reports/place_timing.rpt
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
-	$(call timed,$(BUILD),cts) $(OPENROAD) flow/cts.tcl -log $(BUILD)/logs/cts.log
+	NUM_THREADS=$(STAGE_THREADS) $(call timed,$(BUILD),cts) $(OPENROAD) flow/cts.tcl -log $(BUILD)/logs/cts.log
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/stitch.inputs: $(BUILD)/cts.odb FORCE
@@ -90,14 +93,14 @@ stitch: $(BUILD)/stitch.odb
 $(BUILD)/hold.inputs: $(BUILD)/stitch.odb FORCE
 	$(call stamp,$< flow/hold.tcl flow/shift_hold.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
 $(BUILD)/hold.odb: $(BUILD)/hold.inputs
-	$(call timed,$(BUILD),hold) $(OPENROAD) flow/hold.tcl -log $(BUILD)/logs/hold.log
-	$(call timed,$(BUILD),shift_hold) $(OPENROAD) flow/shift_hold.tcl -log $(BUILD)/logs/shift_hold.log
+	NUM_THREADS=$(STAGE_THREADS) $(call timed,$(BUILD),hold) $(OPENROAD) flow/hold.tcl -log $(BUILD)/logs/hold.log
+	NUM_THREADS=$(STAGE_THREADS) $(call timed,$(BUILD),shift_hold) $(OPENROAD) flow/shift_hold.tcl -log $(BUILD)/logs/shift_hold.log
 hold: $(BUILD)/hold.odb
 
 $(BUILD)/grt.inputs: $(BUILD)/hold.odb FORCE
 	$(call stamp,$< flow/grt.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES))
 $(BUILD)/grt.odb: $(BUILD)/grt.inputs
-	$(call timed,$(BUILD),grt) $(OPENROAD) flow/grt.tcl -log $(BUILD)/logs/grt.log
+	NUM_THREADS=$(STAGE_THREADS) $(call timed,$(BUILD),grt) $(OPENROAD) flow/grt.tcl -log $(BUILD)/logs/grt.log
 grt: $(BUILD)/grt.odb
 
 # Detailed routing starts only on a global route without a crowded band.
@@ -309,4 +312,6 @@ function:
 # The landing test: specification checks, the bench and its mutants, the flow through placement with its own
 # failure checks, early sign-off on the placed database and the floorplan check. The function checks and the
 # flow share nothing, so `make -j3 ci` runs them side by side.
+# In CI the flow shares the machine with the function checks.
+ci: STAGE_THREADS = 8
 ci: model-check docs function place check_floorplan early run-jobs-check
