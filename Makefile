@@ -298,7 +298,7 @@ model-check:
 docs:
 	python3 scripts/check_docs.py
 
-.PHONY: function ci run-jobs-check
+.PHONY: function ci run-jobs-check route-passes-check
 # The runner of the own scripts must fail a list with a failing job, and name that job.
 run-jobs-check:
 	mkdir -p build
@@ -306,6 +306,9 @@ run-jobs-check:
 	    echo "run-jobs-check: a list with a failing job passed"; exit 1; fi
 	grep -qx 'run_jobs_check: FAIL: bad' build/run_jobs_check.log
 	printf '%s\n' 'good true' | scripts/run_jobs.sh build/run_jobs_check run_jobs_check
+# The incremental route's pass schedule against a stand-in router (DRT-1231 cuts, counts, the stall rule).
+route-passes-check:
+	tclsh scripts/route_passes_check.tcl
 function:
 	signoff run signoff/veery_pf.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
@@ -314,4 +317,4 @@ function:
 # flow share nothing, so `make -j3 ci` runs them side by side.
 # In CI the flow shares the machine with the function checks.
 ci: STAGE_THREADS = 8
-ci: model-check docs function place check_floorplan early run-jobs-check
+ci: model-check docs function place check_floorplan early run-jobs-check route-passes-check

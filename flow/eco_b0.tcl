@@ -186,7 +186,7 @@ puts [format "eco_b0: %d of %d instances touched (%.2f%%): %d added, %d resized,
 # flow/reroute.tcl).
 set dirty [dirty_nets $pins_before [net_pins] $changed]
 puts "eco_b0: [llength $dirty] nets changed"
-route_incremental eco_b0
+route_incremental eco_b0 1
 lap eco_b0 "detailed route"
 save eco_b0
 

@@ -622,17 +622,52 @@ proc guard_layers {} {
     return $layers
 }
 
-# Obstructions beside the rule's wires of the given nets; returns them.
-proc guard_clock_tracks {nets} {
+# MACRO EDGES
+# eco-b0-k, eco-b0-m and eco-b0-n ended their route with the same marker, which no repair pass of any cost level
+# cleared: net _005486_ drops from M2 to M3 on the last M3 track before the bank-0 way-1 SRAM (x = 100.953 um,
+# 27 nm from its edge). An M3 wire there keeps the 18 nm spacing to the SRAM's obstruction, which covers M1 to M4
+# over the whole macro, but the via's M2 enclosure reaches 14 nm to each side of the track and comes 13 nm from
+# it. On rebuild-b's database read back (eco_b0_unclean.odb), the M3 track one pitch further out (x = 100.917 um)
+# is free over the net's whole vertical run, so every pass put the via back on a track where no VIA23 fits,
+# although a legal one was free beside it. A VIA23's M3 enclosure, and a VIA34's, reach 14 and 17 nm along the
+# track in the same way, so the same holds on M3 at a macro's lower and upper edges. For the ECO's route, each
+# macro therefore gets a routing obstruction one spacing wide along its left and right edges on M2 and along its
+# lower and upper edges on M3, flush with the macro: a new via on the last track then overlaps it, and a new wire
+# keeps from it at least the spacing that it must keep from the macro. The strips are cut near existing shapes as
+# the neighbour-track obstructions are, so no wire of the database meets one. A0's post-route stage routes
+# without them: its route has never left a marker on a net that it routed (postroute-i to postroute-m), and
+# the strips would change the signed-off A0 database with nothing to remove.
+proc macro_edge_strips {layers} {
+    set strips {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        set spacing [[dict get $layers M2] getSpacing]
+        lappend strips [list M2 0 [expr {$x1 - $spacing}] $x1 $y1 $y2 macro] [list M2 0 $x2 [expr {$x2 + $spacing}] $y1 $y2 macro]
+        set spacing [[dict get $layers M3] getSpacing]
+        lappend strips [list M3 1 [expr {$y1 - $spacing}] $y1 $x1 $x2 macro] [list M3 1 $y2 [expr {$y2 + $spacing}] $x1 $x2 macro]
+    }
+    return $strips
+}
+
+# Obstructions beside the rule's wires of the given nets, and with macro_edges set, along the macros' edges
+# (MACRO EDGES); returns them.
+proc guard_clock_tracks {nets {macro_edges 0}} {
     set block [ord::get_db_block]
     set layers [guard_layers]
+    set clock_layers $layers
+    if {$macro_edges} { dict set layers M2 [[[ord::get_db] getTech] findLayer M2] }
     set cell 1000                       ;# bucket size, dbu
-    # Strips: layer, horizontal, the span across the track and the span along it.
+    # Strips: layer, horizontal, the span across the track, the span along it and the kind.
     set strips {}
     foreach net $nets {
         foreach segment [ruled_segments $net] {
             lassign $segment name x1 y1 x2 y2
-            if {![dict exists $layers $name]} continue
+            if {![dict exists $clock_layers $name]} continue
             set layer [dict get $layers $name]
             set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
             if {$horizontal != (($x2 - $x1) > ($y2 - $y1))} continue
@@ -642,10 +677,11 @@ proc guard_clock_tracks {nets} {
             lassign [expr {$horizontal ? [list $x1 $x2 $y1 $y2] : [list $y1 $y2 $x1 $x2]}] a1 a2 p1 p2
             foreach side {-1 1} {
                 lappend strips [list $name $horizontal [expr {$p1 + $side * $pitch}] [expr {$p2 + $side * $pitch}] \
-                    [expr {$a1 - $reach}] [expr {$a2 + $reach}]]
+                    [expr {$a1 - $reach}] [expr {$a2 + $reach}] clock]
             }
         }
     }
+    if {$macro_edges} { lappend strips {*}[macro_edge_strips $layers] }
     set buckets {}
     set index 0
     foreach strip $strips {
@@ -659,7 +695,7 @@ proc guard_clock_tracks {nets} {
         incr index
     }
     # Cuts: every wire and via of the database on these layers (a via's box on both its layers), and the
-    # macros, on the layers that their pins and obstructions use.
+    # macros, on the layers that their pins and obstructions use; a macro cuts only the clock wires' strips.
     set cuts [lrepeat [llength $strips] {}]
     set shapes {}
     foreach net [$block getNets] {
@@ -683,11 +719,11 @@ proc guard_clock_tracks {nets} {
                         set layer [$via_box getTechLayer]
                         if {$layer eq "NULL" || ![dict exists $layers [$layer getName]]} continue
                         lappend shapes [list [$layer getName] [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
-                            [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]
+                            [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}] wire]
                     }
                 } else {
                     set name [[$shape getTechLayer] getName]
-                    if {[dict exists $layers $name]} { lappend shapes [list $name {*}$corners] }
+                    if {[dict exists $layers $name]} { lappend shapes [list $name {*}$corners wire] }
                 }
             }
         }
@@ -699,11 +735,11 @@ proc guard_clock_tracks {nets} {
         foreach name {M3 M4} {
             if {![dict exists $layers $name]} continue
             lappend shapes [list $name [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] macro]
         }
     }
     foreach shape $shapes {
-        lassign $shape name x1 y1 x2 y2
+        lassign $shape name x1 y1 x2 y2 source
         set layer [dict get $layers $name]
         set spacing [$layer getSpacing]
         set seen {}
@@ -713,7 +749,8 @@ proc guard_clock_tracks {nets} {
                 foreach index [dict get $buckets $name,$bx,$by] {
                     if {[dict exists $seen $index]} continue
                     dict set seen $index 1
-                    lassign [lindex $strips $index] - horizontal p1 p2 a1 a2
+                    lassign [lindex $strips $index] - horizontal p1 p2 a1 a2 kind
+                    if {$source eq "macro" && $kind eq "macro"} continue
                     lassign [expr {$horizontal ? [list $x1 $x2 $y1 $y2] : [list $y1 $y2 $x1 $x2]}] s1 s2 q1 q2
                     if {max($q1 - $p2, $p1 - $q2) >= $spacing} continue
                     if {$s2 + 2 * $spacing <= $a1 || $s1 - 2 * $spacing >= $a2} continue
@@ -725,9 +762,10 @@ proc guard_clock_tracks {nets} {
     # Pieces left after the cuts, at least a wire width long, each made an obstruction.
     set guards {}
     set length {}
+    set counts {clock 0 macro 0}
     set index 0
     foreach strip $strips {
-        lassign $strip name horizontal p1 p2 a1 a2
+        lassign $strip name horizontal p1 p2 a1 a2 kind
         set layer [dict get $layers $name]
         set shortest [$layer getWidth]
         set pieces [list [list $a1 $a2]]
@@ -747,14 +785,15 @@ proc guard_clock_tracks {nets} {
             if {$b2 - $b1 < $shortest} continue
             lassign [expr {$horizontal ? [list $b1 $p1 $b2 $p2] : [list $p1 $b1 $p2 $b2]}] x1 y1 x2 y2
             lappend guards [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
-            dict incr length $name [expr {$b2 - $b1}]
+            dict incr length "$kind $name" [expr {$b2 - $b1}]
+            dict incr counts $kind
         }
         incr index
     }
     set dbu [$block getDbUnitsPerMicron]
     set text {}
     dict for {name total} $length { lappend text [format "%s %.1f um" $name [expr {double($total) / $dbu}]] }
-    puts "neighbour tracks: [llength $guards] obstructions from [llength $strips] strips beside [llength $nets] clock nets' wires ([join $text {, }])"
+    puts "neighbour tracks: [dict get $counts clock] obstructions beside [llength $nets] clock nets' wires; macro edges: [dict get $counts macro] obstructions; [llength $strips] strips in all ([join $text {, }])"
     return $guards
 }
 
@@ -849,6 +888,9 @@ proc route_changed_nets {stage routed} {
     if {$::dr_last_markers < 0} {
         error "$stage: no pass of the route ended, so its markers are unknown"
     }
+    if {$::dr_last_cut} {
+        error "$stage: the last pass of the route was cut short by DRT-1231, so its count of $::dr_last_markers markers does not judge the route"
+    }
     if {$::dr_last_markers > 0 && ![file exists $report]} {
         error "$stage: $::dr_last_markers markers after the last pass but no $report"
     }
@@ -895,14 +937,24 @@ proc dr_schedule {} {
 
 # Runs a schedule, numbering the passes from pass on. Returns the number of the next pass, and leaves the last
 # marker count that the router gave in ::dr_last_markers (-1 if no pass ended).
+# A repair pass works only on the tiles that hold markers, so it judges nothing until an incremental pass has
+# routed and checked every tile: after eco-b0-o's trial round had its one incremental pass cut short by
+# DRT-1231, the repair pass that followed counted 0 markers with the marked net still unrouted. The repair
+# phase therefore starts only after an incremental pass that ran to its end, and its count stops the route
+# only then.
 proc route_passes {stage pass limit schedule} {
     set drc $::dr_drc
     set markers -1
     set ::dr_last_markers -1
+    set ::dr_last_cut 0
+    set checked 0
     foreach phase_name {incremental repair} phase $schedule {
         set best -1
         set stalled 0
         set run 0
+        if {$phase_name eq "repair" && !$checked && $pass != $limit} {
+            error "$stage: no incremental pass ran to its end, so a repair pass would judge tiles that were never checked"
+        }
         foreach arguments $phase {
             if {$pass == $limit} break
             # A pass stops with DRT-1231 when a tile holds a pin of a net that it routes but none of the pin's
@@ -924,14 +976,17 @@ proc route_passes {stage pass limit schedule} {
             }
             incr pass
             incr run
+            if {!$cut && $kind eq "incremental"} { set checked 1 }
             if {$cut && $::dr_last_markers < 0} {
                 puts "$stage: pass [expr {$pass - 1}] ($kind), no count yet"
                 continue
             }
             set markers [drt::detailed_route_num_drvs]
             set ::dr_last_markers $markers
+            set ::dr_last_cut $cut
             puts "$stage: pass [expr {$pass - 1}] ($kind), $markers markers"
-            if {$markers == 0} break
+            # A pass cut short did not check all its tiles, so its count of 0 does not end the route.
+            if {$markers == 0 && !$cut} break
             if {$best < 0 || $markers < $best} {
                 set best $markers
                 set stalled 0
@@ -939,7 +994,7 @@ proc route_passes {stage pass limit schedule} {
                 break
             }
         }
-        if {$markers == 0 || $pass == $limit} break
+        if {($markers == 0 && !$::dr_last_cut) || $pass == $limit} break
     }
     return $pass
 }
@@ -976,8 +1031,14 @@ proc routed_markers {report routed} {
 # every cost level meet it again. Rounds that laid a keep-out over such a marker, removed the net's wires and
 # started a second router session in the same process reported the same marker at the same box (rebuild-b):
 # the router reads the database once in a process and routes its own copy, which holds neither the keep-out
-# nor the removal. They were therefore taken out. Such a round needs a router process of its own that reads
-# the written database; that is not written yet, so the stage stops and leaves ${stage}_unclean.odb.
+# nor the removal. A round in a router process of its own does not serve either: on eco-b0-n's database read
+# back with the net's wire removed and an M2 keep-out along the SRAM's edge (eco-b0-o's trials), the first pass
+# stopped on DRT-1231 at u_event_counters.counter_value[32]$_SDFF_PP0_/SE, a flop that the ECO did not touch
+# but whose scan-enable net its repair passes had rewired beside it, before it reached the marked net, and the
+# repair pass that followed counted 0 markers over a database in which the net had no wire. It did the same
+# with the guides of every other net set aside. The ECO's route therefore lays the strips of MACRO EDGES, which
+# keep new vias off the last track, and a marker that is still left on a routed net stops the stage, after the
+# database is written as the schedule left it (${stage}_unclean.odb).
 
 # Guides of every routed clock net, set aside for the route and put back after it.
 proc set_aside_clock_guides {nets} {
@@ -1006,8 +1067,8 @@ proc restore_clock_guides {saved} {
     }
 }
 
-# The changed nets, with every other wire kept.
-proc route_incremental {stage} {
+# The changed nets, with every other wire kept; macro_edges lays the strips of MACRO EDGES for the route.
+proc route_incremental {stage {macro_edges 0}} {
     check_clock_nets
     set routed {}
     set clock 0
@@ -1025,7 +1086,7 @@ proc route_incremental {stage} {
     set guides [set_aside_clock_guides $clock_nets]
     set obstructions [llength [[ord::get_db_block] getObstructions]]
     set rules [lift_clock_rules]
-    set guards [guard_clock_tracks [concat [lmap entry $rules {lindex $entry 0}] [clock_port_nets]]]
+    set guards [guard_clock_tracks [concat [lmap entry $rules {lindex $entry 0}] [clock_port_nets]] $macro_edges]
     route_changed_nets $stage $routed
     remove_guards $guards
     if {[llength [[ord::get_db_block] getObstructions]] != $obstructions} {
