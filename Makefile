@@ -140,21 +140,26 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 gds: $(BUILD)/final.gds
 
 # Whole sign-off runs on the A0 and B0 databases and GDS that this checkout builds, each with its own checks.
-# Once B0's ECO has routed, two branches go side by side: A0's sign-off run (about 9 GB) and then A0's own
-# scripts; B0's close, GDS and report (under 4 GB) and then B0's sign-off run (about 12 GB). B0's own scripts
-# read both runs' extractions, so they come last. Nothing here runs beside the ECO's route (37 GB). Every run
-# and check goes ahead, and the target fails at the end if any of them failed.
-signoff: $(BUILD)/final.gds $(BUILD)/reports/final_summary.txt $(B0_BUILD)/eco_b0.odb
-	failed=""; \
-	{ { $(call timed,$(BUILD),signoff) signoff run signoff/veery_pf.toml -D flow=$(notdir $(BUILD)) \
+# Once B0's ECO has routed, two branches go side by side: A0's GDS, its sign-off run (about 9 GB) and then A0's
+# own scripts; B0's close and GDS (under 4 GB) and then B0's sign-off run (about 12 GB) beside B0's report
+# (about 3 GB), which the run does not read. B0's own scripts read both runs' extractions, so they come last.
+# Nothing here runs beside the ECO's route (37 GB). Every run and check goes ahead, and the target fails at the
+# end if any of them failed.
+signoff: $(BUILD)/reports/final_summary.txt $(B0_BUILD)/eco_b0.odb
+	failed=""; rm -f $(B0_BUILD)/logs/report_make.log build/signoff/veery_pf/report.json build/signoff/veery_pf_b0/report.json; \
+	{ $(MAKE) --no-print-directory gds > $(BUILD)/logs/gds_make.log 2>&1 || echo "A0 GDS failed" >> $(BUILD)/logs/gds_make.log; \
+	  { $(call timed,$(BUILD),signoff) signoff run signoff/veery_pf.toml -D flow=$(notdir $(BUILD)) \
 	    --out build/signoff/veery_pf > $(BUILD)/logs/signoff.log 2>&1 || true; }; \
 	  $(call timed,$(BUILD),own_checks) $(MAKE) --no-print-directory own_checks > $(BUILD)/logs/own_checks.log 2>&1; } & a0=$$!; \
-	{ $(MAKE) --no-print-directory eco_b0_gds $(B0_BUILD)/reports/final_summary.txt > $(B0_BUILD)/logs/tail.log 2>&1; \
+	{ $(MAKE) --no-print-directory eco_b0_gds > $(B0_BUILD)/logs/tail.log 2>&1 || exit 1; \
+	  { $(MAKE) --no-print-directory $(B0_BUILD)/reports/final_summary.txt > $(B0_BUILD)/logs/report_make.log 2>&1; } & report=$$!; \
 	  { $(call timed,$(B0_BUILD),signoff) signoff run signoff/veery_pf_b0.toml -D flow=$(notdir $(BUILD)) -D b0=$(notdir $(B0_BUILD)) \
-	    --out build/signoff/veery_pf_b0 > $(B0_BUILD)/logs/signoff.log 2>&1 || true; }; } & b0=$$!; \
+	    --out build/signoff/veery_pf_b0 > $(B0_BUILD)/logs/signoff.log 2>&1 || true; }; \
+	  wait $$report; } & b0=$$!; \
 	wait $$a0 || failed="$$failed own_checks"; \
-	wait $$b0 || failed="$$failed b0_close"; \
-	cat $(B0_BUILD)/logs/tail.log; \
+	wait $$b0 || failed="$$failed b0_close_or_report"; \
+	cat $(BUILD)/logs/gds_make.log $(B0_BUILD)/logs/tail.log; \
+	[ ! -f $(B0_BUILD)/logs/report_make.log ] || cat $(B0_BUILD)/logs/report_make.log; \
 	tail -n 3 $(BUILD)/logs/signoff.log $(B0_BUILD)/logs/signoff.log; \
 	cat $(BUILD)/logs/own_checks.log; \
 	$(call timed,$(B0_BUILD),own_checks) $(MAKE) --no-print-directory own_checks_b0 || failed="$$failed own_checks_b0"; \
