@@ -734,19 +734,32 @@ A marker left on a routed net stops the stage, which writes its database as the 
 (``NAME_unclean.odb``) and names each such marker (LEFTOVER MARKERS in ``flow/reroute.tcl``). eco-b0-k,
 eco-b0-m and eco-b0-n each ended with one, M2 spacing of 13 nm for 18 between net ``_005486_`` and the bank-0
 way-1 pattern SRAM, where the net drops from M2 to M3 on the last M3 track before the SRAM's west edge: the M3
-wire keeps its 18 nm, the via's M2 enclosure does not. The repair passes met it again at every cost level.
+wire keeps its 18 nm, the via's M2 enclosure does not. The repair passes met it again at every cost level,
+although the track one pitch further out was free over the net's whole run (``runs/eco-b0-o.rst``).
 
-0cd2eda sent such markers to rounds in the same process: a routing obstruction over each marker, the marked
-nets' wires removed, and a new router session. They reported the same marker at the same box (rebuild-b,
-``runs/rebuild-b.rst``), since the router reads the database once in a process and routes its own copy,
-which holds neither the obstruction nor the removal, and they were taken out again. A round needs a router
-process of its own, reading the database with the obstructions laid and the wires removed; it is not
-written, so B0's ECO stops on this marker. A smoke test on a small block had passed the rounds, but its trap
-obstruction was laid before the router's first session there, so it did not test them.
+Rounds that remove a marked net's wire, lay an obstruction over the marker and route again do not serve. In
+the stage's own process the router keeps its first copy of the database, so it sees neither change (rebuild-b,
+``runs/rebuild-b.rst``). In a process of its own, on eco-b0-n's database read back, its first pass stopped on
+DRT-1231 at a flop whose scan-enable net the ECO's repair passes had rewired, before it reached the marked
+net, and it did so with the guides of every other net set aside too (eco-b0-o's trials).
+
+The ECO's route therefore keeps new vias off the last track beside a macro (MACRO EDGES in
+``flow/reroute.tcl``): while it routes, each macro has a routing obstruction one spacing wide, flush with its
+outline, on M2 along its left and right edges and on M3 along its lower and upper edges, where a via's
+enclosure on the last track reaches across the edge. A new via there overlaps the obstruction, and a new wire
+keeps from it the spacing that it must keep from the macro. The obstructions are cut wherever a wire or via of
+the database comes within the layer's spacing, as the neighbour-track obstructions are, and removed after the
+route. With them eco-b0-o, B0 on close-m, ended its route with the 7 markers between obstruction ends and
+clock wires that A0's route also leaves, and none on a net that it routed. A0's post-route stage routes
+without them: its route has never left a marker on a net that it routed, and they would change the signed-off
+A0 database with nothing to remove.
 
 A pass that the router cuts short with DRT-1231 (a pin whose access points lie outside a tile) is logged and
 the route goes on with the next pass. When it is a session's first pass the router has no marker count yet,
-so that pass counts as run with none, and a route in which no pass ended stops the stage.
+so that pass counts as run with none. A repair pass counts markers only in the tiles that hold them, so the
+repair phase starts only after an incremental pass that ran to its end; a count from a pass cut short does
+not end the route, a route whose last pass was cut short or in which no pass ended stops the stage, and
+``scripts/route_passes_check.tcl`` (``make ci``) runs these rules against a stand-in router.
 
 The router's own schedule cannot be used on a routed database. Read back, the database gives it markers that
 its own route did not have, and from its fourth pass on it rips up every routed net that a marker touches,
