@@ -95,3 +95,45 @@ jobs beside it during its first half hour (threads-a's runs at 14 threads, and t
 - The stage's own timing after the route, on Steiner estimates for the nets that it changed and A0's
   extraction for the rest, before the close stage: setup +9.4 ps at SS and +192.8 ps at FF, hold +14.8 ps
   at SS and +8.0 ps at FF; 69,445 cells without taps and fill.
+
+Close and sign-off: signoff-n
+-----------------------------
+
+B0's close, GDS, report and sign-off run, A0's sign-off run and both levels' own scripts then ran through
+``make signoff`` of a7f0169 (the recipe that ``make signoff`` uses from an empty build folder), in a clone
+whose build folder linked rebuild-b's A0 build folder and eco-b0-o's folder, with ``make -o`` on A0's
+``final.odb`` and ``final_summary.txt`` and on B0's ``eco_b0.odb`` so that nothing before them was built
+again; 17:00 to 17:24 UTC (23 min 44 s), at most 12.4 GB. The rehearsal of the next section's run was
+started beside it at 17:01. Both sign-off runs are signoff-n; the excerpts are
+``runs/signoff-n-a0-excerpts.txt`` and ``runs/signoff-n-b0-excerpts.txt``.
+
+=========================  ======================================  ======================================
+figure                     A0, close-m (signoff-n)                 B0, eco-b0-o and its close (signoff-n)
+=========================  ======================================  ======================================
+verdict                    SIGNOFF PASS, 29 passed                 SIGNOFF PASS, 30 passed (frozen among
+                                                                   them)
+setup at SS / TT / FF      +6.9 / +143.3 / +192.2 ps               +11.3 / +143.6 / +193.0 ps
+hold at SS / FF            +3.5 / +1.3 ps                          +13.5 / +6.9 ps
+data slew, worst           259.9 ps at SS (limit 300)              228.6 ps at SS (limit 240)
+clock slew, sign-off       36.1 ps at TT (limit 60)                36.1 ps at TT (limit 60)
+clock slew, own script     110.5 ps (limit 120)                    109.2 ps (limit 120)
+register / port skew       58.8 / 25.0 ps at SS                    57.2 / 25.4 ps at SS
+routing, DRC, LVS, IR      pass                                    pass
+close stage                (close-m)                               0 setup, 0 hold and 3 slew swaps
+instances touched          --                                      1,046 of 73,661 (1.42%): 1,025 added,
+                                                                   21 resized, 0 moved
+hold buffers               1,923, 1.39% of cell area               2,222, 1.58% of cell area (299 added
+                                                                   by the ECO)
+wires against A0           --                                      0 of 1,747 clock nets differ; 3,006 of
+                                                                   67,776 signal nets (4.44%), 2,201 of the
+                                                                   66,971 with unchanged pins (3.29%)
+clock latency against A0   --                                      at most +3.2 ps at a register pin
+                                                                   (``u_pattern_table.update_index[7]``),
+                                                                   +0.8 ps at an SRAM clock pin, SS
+=========================  ======================================  ======================================
+
+Every own script passed on both levels (``make own_checks`` and ``make own_checks_b0``: four-state and scan
+shift simulations, SLVT share 1.2%, hold-buffer share, clock slew, clock figures, clock neighbours, instances
+touched, wire comparison). The skews are sign-off's figures (``clock_skew_ns`` and ``port_skew_ns`` of each
+run's clocks check); the own clock figures script reads ``core_clk``'s spread over all 8,743 registers on the
+same extraction as 66.1 ps on A0 and 64.6 ps on B0.

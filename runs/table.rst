@@ -51,6 +51,7 @@ route-k      detailed route   -115.0    -149        -6.9      0         0       
 postroute-m  detailed route   -26.8     -133        -4.7      0         7       32,519 um2, 55.7%
 close-m      detailed route   +6.9      0           +1.3      0         7       32,519 um2, 55.7%
 eco-b0-n     detailed route   n/a       n/a         n/a       0         8       32,519 um2, n/a
+eco-b0-o     detailed route   +11.3     0           +6.9      0         7       32,519 um2, 56.3%
 ===========  ===============  ========  ==========  ========  ========  ======  ======================
 
 route-b's DRC figure is the first detailed-route pass; the run had not converged when it was stopped.
@@ -116,3 +117,8 @@ close-m's timing is the flow's extraction, with close-l's figures. eco-b0-n, B0 
 with eco-b0-k's 8 markers, one of them (M2 spacing against an SRAM) on a net that it routed; its rounds of
 keep-outs reported the same marker, since the router does not read the database again in the same process,
 and the run was stopped in the third round.
+
+eco-b0-o is B0 on close-m with the obstructions along the macro edges (fc53507), run outside make on
+rebuild-b's A0 build folder, with its close stage and signoff-n run by a7f0169's ``make signoff`` recipe
+(``runs/eco-b0-o.rst``). Its timing is signoff-n's at B0's 10 ps hold uncertainty, and its DRC figure the
+router's after 30 passes: the 7 markers between obstruction ends and clock wires, none on a routed net.

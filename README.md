@@ -18,47 +18,35 @@ empty build folder, and release 1.0's B0 is routed again from the guides, clock 
 Release 1.1 is not made yet. Since release 1.0, the post-route stage and the B0 ECO route only the nets that
 they create or change and keep every other wire, the clock wires among them, and while they route, new wires
 are kept at the clock tree's double spacing by obstructions on the tracks beside the clock wires (see
-Incremental route in the plan). The post-route stage also resizes a clock buffer whose net is over the clock
-slew target. From route-i's database (an empty build folder, the session before), with the scripts of
-e714a5c, built stage by stage by make and judged by signoff-k (`runs/postroute-j.rst`, `runs/signoff-k.rst`),
-then by one `make signoff` of 56849d7 from an empty build folder (rebuild-a, `runs/rebuild-a.rst`), and then
-by one of 0cd2eda (rebuild-b, `runs/rebuild-b.rst`):
+Incremental route in the plan). B0's ECO also lays an obstruction one spacing wide along every macro edge
+while it routes, so that no new via lands on the last track beside a macro, where its enclosure breaks the
+spacing to the macro (fc53507; MACRO EDGES in `flow/reroute.tcl`). Where things stand:
 
-- A0 (postroute-k, close-k, scripts of e714a5c): **SIGNOFF PASS** (signoff-k, 29 checks passed, record among
-  them) and every own script passes. Setup +6.9 ps at SS, +143.3 ps at TT and +192.2 ps at FF, hold +3.5 ps
-  at SS and +1.3 ps at FF; register skew 58.8 ps and port skew 25.0 ps at SS (close-i 104.3 and 52.7 ps). The
-  post-route stage resized `clkbuf_leaf_30_core_clk` to BUFx24, and the own clock slew check passes (110.5 ps
-  at worst, at SS); no other net's wire lies within the double spacing of a clock wire on M3 to M7 (7.6 um on
-  M2, against 820.4 um on close-i). rebuild-a built A0 again from synthesis with 56849d7 (route-j,
-  postroute-l, close-l); close-l's `final.def` is close-k's byte for byte, signoff-l, its whole sign-off run,
-  gives SIGNOFF PASS with signoff-k's figures, and every own script passes again (`runs/rebuild-a.rst`,
-  `runs/signoff-l-excerpts.txt`). rebuild-b built A0 once more with 0cd2eda (route-k, postroute-m, close-m)
-  with the same passes, swaps and figures on the flow's extraction; signoff-m, its whole sign-off run started
-  outside make, gives SIGNOFF PASS with signoff-l's figures, and every own script passes (`runs/rebuild-b.rst`,
-  `runs/signoff-m-excerpts.txt`).
-- B0: eco-b0-k (e714a5c) stopped at the end of its route with one marker on a net that it routed (M2 spacing
-  between net `_005486_` and the bank-0 way-1 pattern SRAM), after its repair phase had ended on the four-pass
-  rule. eco-b0-m, the same ECO in rebuild-a with 0154652, ran the repair phase's whole schedule (38 passes)
-  and stopped on the same marker. eco-b0-n, the same ECO in rebuild-b with 0cd2eda, ended its route on
-  the four-pass rule at the same marker and sent it to rounds of keep-outs and a router session of their
-  own, which reported the same marker at the same box: the router reads the database once in a process, so
-  the removed wire and the keep-outs were not in the copy that it routed (`runs/rebuild-b.rst`). B0 has no
-  result and no sign-off run with these scripts. The net's pins
-  changed because the ECO put a hold buffer before one of its loads (`_100185_/A1`, below the macro), so it
-  is routed again whole; A0's
-  route of it is clean (`runs/rebuild-a.rst`). eco-b0-j, the ECO on close-j with
-  cbe4ec7, kept every clock wire (0 of 1,747 differ), rewired 4.72% of the signal nets, moved `core_clk`'s
-  arrival by at most +3.2 ps (eco-b0-i +11.8 ps) and left 20.1 um of new wire within the rule's spacing
-  (eco-b0-i 1,715.2 um), on the flow's extraction; its own clock slew check failed only at the gate that
-  e714a5c mends.
+- A0 (close-m, from synthesis in rebuild-b, the `make signoff` of 0cd2eda from an empty build folder):
+  **SIGNOFF PASS** (signoff-m, and again signoff-n with a7f0169's `make signoff` recipe; 29 checks passed,
+  record among them), and every own script passes. Setup +6.9 ps at SS, +143.3 ps at TT and +192.2 ps at FF;
+  hold +3.5 ps at SS and +1.3 ps at FF; data slew 259.9 ps at worst (limit 300); register and port skew 58.8
+  and 25.0 ps at SS; own clock slew 110.5 ps at worst (limit 120) (`runs/rebuild-b.rst`,
+  `runs/signoff-n-a0-excerpts.txt`). close-m repeats close-k and close-l pass for pass and swap for swap.
+- B0 (eco-b0-o on close-m, fc53507's ECO, closed and judged by a7f0169's recipe): **SIGNOFF PASS**
+  (signoff-n, 30 checks passed, the frozen table among them), and every own script passes. The route ends
+  with the 7 markers between obstruction ends and clock wires that A0's also leaves and none on a net that it
+  routed, where eco-b0-k, -m and -n had stopped on `_005486_` beside an SRAM. Setup +11.3 ps at SS, +143.6 ps
+  at TT and +193.0 ps at FF; hold +13.5 ps at SS and +6.9 ps at FF; data slew 228.6 ps at worst (limit 240);
+  own clock slew 109.2 ps; 1,046 of 73,661 instances touched (1.42%); 2,222 hold buffers, 1.58% of cell
+  area; 0 of 1,747 clock nets' wires changed, 4.44% of the signal nets rewired; `core_clk` arrives at most
+  3.2 ps later at a register pin than in A0 (`runs/eco-b0-o.rst`, `runs/signoff-n-b0-excerpts.txt`).
+- Flow time: placement, the clock tree, hold repair and the global-route stage now run on 14 threads, with
+  the same databases as at 4 (`runs/threads-a.rst`); eco-b0-o's ECO took 56 min 42 s at 37.1 GB; and A0's
+  GDS and B0's report no longer wait on the critical path of `make signoff`. On rebuild-b's slow day the
+  stages before the ECO took 3 h 28 min at the old thread counts.
 
-Neither level of this build is a release. rebuild-a, one `make signoff` of 56849d7 on a clean checkout with
-an empty build folder, rebuilt A0 from synthesis in 3 h 14 min of stages and stopped in B0's ECO after 4 h
-25 min in all, on the marker above; with B0 passing, the run would have taken about 5 h 10 min on that day's
-machine, over the 5 h asked (`runs/rebuild-a.rst`). rebuild-b, the same with 0cd2eda, rebuilt A0 in 3 h 28 min
-of stages on a slower day, reached the end of B0's route after 1 h 11 min more, and was stopped in the third
-round of keep-outs at 4 h 58 min (`runs/rebuild-b.rst`). Two earlier make runs from empty, of d3cba17 and
-cbe4ec7, were stopped in the session before (`runs/postroute-j.rst`).
+Neither level is a release: eco-b0-o ran on rebuild-b's A0 build folder, outside make, and signoff-n on that
+build. A `make signoff` of a7f0169 from an empty build folder is the next step; until one finishes with
+SIGNOFF PASS at both levels within 5 h, release 1.1 is open. Earlier make runs from empty: rebuild-a of
+56849d7 and rebuild-b of 0cd2eda stopped in B0's ECO on `_005486_` (`runs/rebuild-a.rst`,
+`runs/rebuild-b.rst`); two of d3cba17 and cbe4ec7 were stopped in the session before them
+(`runs/postroute-j.rst`).
 
 The RTL is frozen (commit 41f4f77) with one change since, a register stage in the issue queue's duplicate
 compare. A0 is route-g's placement and tree, routed clean in 9 passes, repaired on its extraction with slew
@@ -145,10 +133,10 @@ Closed:
 
 Open, and weaknesses that are known:
 
-- both levels pass with little room: hold at FF is +1.2 ps on A0 (`hit_region[20]` into the replay unit's
-  `entry_first_data[122]`) and +0.6 ps on B0 (into an SRAM data input), and setup at SS is +5.4 and +8.7 ps. The close stage's targets are +3 ps of
-  setup and +1 ps of hold, and B0's worst hold endpoint (the bank-1 way-0 pattern macro's `wd_in[4]`) had no
-  swap left that helped, so B0's +0.6 ps is under that target;
+- A0 passes with little room: hold at FF is +1.3 ps on close-m (+1.2 ps on release 1.0's close-h) and setup
+  at SS +6.9 ps (signoff-n). The close stage's targets are +3 ps of setup and +1 ps of hold. B0 on eco-b0-o has
+  +6.9 ps of hold at FF and +11.3 ps of setup at SS; release 1.0's B0 (eco-b0-h) had +0.6 ps of hold at FF, under
+  that target, at an SRAM data input with no swap left that helped;
 - one leaf buffer (`clkbuf_leaf_30_core_clk`) carries the heads of all six bank-1 SRAM clock chains and two
   read gates over 65 x 30 um. On route-i's wire the far gate's clock pin read 124.4 ps at SS (close-j), so
   the post-route stage now makes it a BUFx24 (110.5 ps on close-k, own check on the flow's extraction). The
@@ -167,39 +155,26 @@ Open, and weaknesses that are known:
   read gates' copies, up to 60 ps after the mean (route-i); the balance chains cannot pull a late gate in, and
   a shallower subtree there needs a new tree and route of A0 (Clock tree, Results in the plan). Hold and
   setup are met at every corner. close-k, whose post-route stage made that read gates' leaf buffer a BUFx24,
-  reads 58.8 ps at SS (signoff-k), under the 60 ps, and 45.9 ps at FF on the flow's extraction (close-l,
-  equal to close-k), over the 40 ps; B0's was not read;
+  reads 58.8 ps at SS (signoff-k, and close-m in signoff-n), under the 60 ps, and 45.9 ps at FF on the flow's
+  extraction (close-l, equal to close-k), over the 40 ps; B0 on eco-b0-o reads 57.2 ps at SS (signoff-n), and
+  its FF figure was not read;
 - the close stage's setup swaps keep hold at or above the lower of its floor and the worst hold before the
   swap, so when hold is already under its floor, a setup swap may take another endpoint down to that worst
   figure; the hold swaps that follow then see it;
-- B0 keeps A0's clock wires; its ``core_clk`` arrives at most 3.2 ps later at a register pin than A0's
-  (eco-b0-j against close-j, flow's extraction; eco-b0-i, with the rules off and no obstructions: +11.8 ps);
-- release 1.1 is not made: rebuild-a, one `make signoff` of 56849d7 from an empty build folder, stopped in
-  B0's ECO on one M2 spacing marker between a net that the ECO routed again and an SRAM, which the repair
-  phase's whole schedule does not clear (eco-b0-m, as eco-b0-k). Its stages took 46 min from synthesis to the
-  global route, 1 h 33 min for the detailed route, 46 min for A0's post-route stage, 8 min for A0's close, GDS
-  and report, and 1 h 11 min for B0's ECO to its stop, at most 37.0 GB (`runs/rebuild-a.rst`). With B0's
-  close, the sign-off runs and the own scripts the flow would take about 5 h 10 min on that day's machine,
-  over the 5 h asked; the detailed route alone ran 1 h 33 min against route-i's 1 h 16 min with the same
-  passes. rebuild-b, of 0cd2eda, stopped on the same marker; its stages took 49 min to the global route,
-  1 h 42 min for the detailed route, 49 min for A0's post-route stage, 8 min for A0's close, GDS and report,
-  1 h 11 min for B0's ECO to the end of its route and about 10 min for each round (`runs/rebuild-b.rst`).
-  That is 4 h 39 min before B0's close and the sign-off runs on that day's machine, so even with the marker
-  gone the flow would not fit in 5 h without a shorter stage: the flow time is open.
+- B0 keeps A0's clock wires; its `core_clk` arrives at most 3.2 ps later at a register pin than A0's
+  (eco-b0-o against close-m on signoff-n's extraction, as eco-b0-j against close-j);
+- release 1.1 is not made (see above): no `make signoff` from an empty build folder has yet ended with
+  SIGNOFF PASS at both levels. rebuild-a and rebuild-b stopped in B0's ECO on the marker that the macro-edge
+  obstructions now keep away (`runs/rebuild-a.rst`, `runs/rebuild-b.rst`); their stages before the ECO took
+  3 h 14 min and 3 h 28 min at the old thread counts, on slow days;
 - `make signoff` starts A0's sign-off run only once B0's ECO has routed (it then runs beside B0's close and
-  sign-off run), so when B0's ECO stops, make judges neither level; rebuild-a's and rebuild-b's A0 were
-  judged by sign-off runs started outside make on the same build folder (signoff-l, signoff-m).
-- B0's ECO stops on one marker that the router leaves on a net that it routed again (`_005486_`, where it
-  drops from M2 to M3 on the last M3 track before the bank-0 way-1 pattern SRAM: the via's M2 enclosure is
-  13 nm from the SRAM for 18). 0cd2eda's rounds of keep-outs did not work in the stage's own process, since
-  the router keeps its first copy of the database, and were taken out again; a round needs a router process
-  of its own, not yet written. The smoke test that the rounds passed on a small block had laid its trap before
-  the router's first session, so it did not test them. One trial of a round in a process of its own, on
-  eco-b0-n's database, stopped in its first pass on DRT-1231 at a flop that the ECO did not touch, and
-  `route_passes` then failed asking for the marker count of a session that had ended no pass (DRT-0002);
-  since then such a pass counts as run with no count, and a route in which no pass ended stops the stage
-  (`runs/rebuild-b.rst`). A second trial was stopped inside its first pass, so whether a round in its own
-  process clears the marker is not known.
+  sign-off run), so when B0's ECO stops, make judges neither level;
+- B0's ECO still stops on any marker that its route leaves on a net that it routed. Rounds that remove the
+  marked nets' wires and route them again are not part of the flow: in the stage's own process the router
+  keeps its first copy of the database (rebuild-b), and in a process of its own, on eco-b0-n's database read
+  back, its first pass stopped on DRT-1231 at a flop that the ECO had not touched and did not reach the
+  marked net (`runs/eco-b0-o.rst`). The macro-edge obstructions are laid in B0's ECO only; A0's post-route
+  stage, whose route has never left such a marker, routes without them.
 
 The block is one flat level, so there is no hierarchy to time flat. The project's own scripts stand in where
 the sign-off command does not measure: the scan shift simulation, the four-state simulation of the control
