@@ -827,3 +827,17 @@ part of ``make eco_b0`` for B0) reads the routed database and its extraction and
 On B0 the clock tree and the registers are frozen, so only combinational data-path cells change flavour there,
 and every swap counts as a resized instance. The swaps are listed in ``reports/close_swaps.txt`` of the build
 folder. They raise the SLVT share, which the own check holds at 35%.
+
+Flow time
+---------
+
+``make signoff`` from an empty build folder must finish within 5 h on this machine (15 cores, 48 GB), and no two
+stages that together pass the memory may run side by side. The stages run one after another up to B0's ECO,
+and the detailed route, the post-route stage and the ECO each take 31 to 37 GB, so nothing runs beside them.
+Those three run on 14 threads, and so do placement, the clock tree, hold repair and the global-route stage,
+whose databases are the same at 14 threads as at 4 (``runs/threads-a.rst``); the other stages take a few
+minutes at 4. Once B0's ECO has routed, A0's GDS, sign-off run (about 9 GB) and own scripts go beside B0's
+close, GDS, sign-off run (about 12 GB) and report (about 3 GB), and B0's own scripts follow. Each run record of
+a make from empty gives every stage's wall time and peak memory from ``logs/stage_times.txt`` (GNU time).
+The detailed route is the largest stage, and its time moves with the machine: route-i took 1 h 16 min and
+route-k, with the same passes, 1 h 42 min on a slower day.
