@@ -33,10 +33,12 @@ all: report_place check_floorplan
 
 # A stage reruns when the content of its inputs changes. Its stamp holds their hash and is rewritten only
 # when that hash moves, so the stage's own target follows the stamp's date.
+# The new hash goes to a file named for the shell's process, so that two makes that check the same stamp at
+# once (as in rebuild-c) do not remove each other's file.
 define stamp
-	@mkdir -p $(BUILD)/reports $(BUILD)/logs
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs; new=$@.new.$$$$; \
+	{ sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(BUILD)/synth.inputs: FORCE
@@ -140,15 +142,16 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 gds: $(BUILD)/final.gds
 
 # Whole sign-off runs on the A0 and B0 databases and GDS that this checkout builds, each with its own checks.
-# Once B0's ECO has routed, two branches go side by side: A0's GDS, its sign-off run (about 9 GB) and then A0's
-# own scripts; B0's close and GDS (under 4 GB) and then B0's sign-off run (about 12 GB) beside B0's report
-# (about 3 GB), which the run does not read. B0's own scripts read both runs' extractions, so they come last.
-# Nothing here runs beside the ECO's route (37 GB). Every run and check goes ahead, and the target fails at the
-# end if any of them failed.
-signoff: $(BUILD)/reports/final_summary.txt $(B0_BUILD)/eco_b0.odb
+# Once B0's ECO has routed, two branches go side by side: A0's sign-off run (about 9 GB) and then A0's own
+# scripts; B0's close and GDS (under 4 GB) and then B0's sign-off run (about 12 GB) beside B0's report (about
+# 3 GB), which the run does not read. Only branch B runs make on the flow's targets: in rebuild-c a make of A0's
+# GDS in branch A checked the same stamps at the same time as branch B's and broke it, so A0's GDS is built
+# before the branches. B0's own scripts read both runs' extractions, so they come last. Nothing here runs
+# beside the ECO's route (37 GB). Every run and check goes ahead, and the target fails at the end if any of
+# them failed.
+signoff: $(BUILD)/final.gds $(BUILD)/reports/final_summary.txt $(B0_BUILD)/eco_b0.odb
 	failed=""; rm -f $(B0_BUILD)/logs/report_make.log build/signoff/veery_pf/report.json build/signoff/veery_pf_b0/report.json; \
-	{ $(MAKE) --no-print-directory gds > $(BUILD)/logs/gds_make.log 2>&1 || echo "A0 GDS failed" >> $(BUILD)/logs/gds_make.log; \
-	  { $(call timed,$(BUILD),signoff) signoff run signoff/veery_pf.toml -D flow=$(notdir $(BUILD)) \
+	{ { $(call timed,$(BUILD),signoff) signoff run signoff/veery_pf.toml -D flow=$(notdir $(BUILD)) \
 	    --out build/signoff/veery_pf > $(BUILD)/logs/signoff.log 2>&1 || true; }; \
 	  $(call timed,$(BUILD),own_checks) $(MAKE) --no-print-directory own_checks > $(BUILD)/logs/own_checks.log 2>&1; } & a0=$$!; \
 	{ $(MAKE) --no-print-directory eco_b0_gds > $(B0_BUILD)/logs/tail.log 2>&1 || exit 1; \
@@ -158,7 +161,7 @@ signoff: $(BUILD)/reports/final_summary.txt $(B0_BUILD)/eco_b0.odb
 	  wait $$report; } & b0=$$!; \
 	wait $$a0 || failed="$$failed own_checks"; \
 	wait $$b0 || failed="$$failed b0_close_or_report"; \
-	cat $(BUILD)/logs/gds_make.log $(B0_BUILD)/logs/tail.log; \
+	cat $(B0_BUILD)/logs/tail.log; \
 	[ ! -f $(B0_BUILD)/logs/report_make.log ] || cat $(B0_BUILD)/logs/report_make.log; \
 	tail -n 3 $(BUILD)/logs/signoff.log $(B0_BUILD)/logs/signoff.log; \
 	cat $(BUILD)/logs/own_checks.log; \
