@@ -52,6 +52,10 @@ postroute-m  detailed route   -26.8     -133        -4.7      0         7       
 close-m      detailed route   +6.9      0           +1.3      0         7       32,519 um2, 55.7%
 eco-b0-n     detailed route   n/a       n/a         n/a       0         8       32,519 um2, n/a
 eco-b0-o     detailed route   +11.3     0           +6.9      0         7       32,519 um2, 56.3%
+route-l      detailed route   -115.0    -149        -6.9      0         0       32,519 um2, 55.6%
+postroute-n  detailed route   -26.8     -133        -4.7      0         7       32,519 um2, 55.7%
+close-n      detailed route   +6.9      0           +1.3      0         7       32,519 um2, 55.7%
+eco-b0-p     detailed route   +11.3     0           +6.9      0         7       32,519 um2, 56.3%
 ===========  ===============  ========  ==========  ========  ========  ======  ======================
 
 route-b's DRC figure is the first detailed-route pass; the run had not converged when it was stopped.
@@ -122,3 +126,9 @@ eco-b0-o is B0 on close-m with the obstructions along the macro edges (fc53507),
 rebuild-b's A0 build folder, with its close stage and signoff-n run by a7f0169's ``make signoff`` recipe
 (``runs/eco-b0-o.rst``). Its timing is signoff-n's at B0's 10 ps hold uncertainty, and its DRC figure the
 router's after 30 passes: the 7 markers between obstruction ends and clock wires, none on a routed net.
+
+route-l, postroute-n, close-n and eco-b0-p are rebuild-c, one ``make signoff`` of a7f0169 from an empty build
+folder, finished by a second ``make signoff`` of 70bca8d on the same build folder after the first stopped in
+its recipe (``runs/rebuild-c.rst``). route-l and postroute-n repeat route-k's and postroute-m's passes and
+markers; close-n's and eco-b0-p's DEFs are close-m's and eco-b0-o's byte for byte, so their rows are those of
+close-m and eco-b0-o, with signoff-o's timing, which equals signoff-n's.

@@ -36,15 +36,19 @@ spacing to the macro (fc53507; MACRO EDGES in `flow/reroute.tcl`). Where things 
   own clock slew 109.2 ps; 1,046 of 73,661 instances touched (1.42%); 2,222 hold buffers, 1.58% of cell
   area; 0 of 1,747 clock nets' wires changed, 4.44% of the signal nets rewired; `core_clk` arrives at most
   3.2 ps later at a register pin than in A0 (`runs/eco-b0-o.rst`, `runs/signoff-n-b0-excerpts.txt`).
-- Flow time: placement, the clock tree, hold repair and the global-route stage now run on 14 threads, with
-  the same databases as at 4 (`runs/threads-a.rst`); eco-b0-o's ECO took 56 min 42 s at 37.1 GB; and A0's
-  GDS and B0's report no longer wait on the critical path of `make signoff`. On rebuild-b's slow day the
-  stages before the ECO took 3 h 28 min at the old thread counts.
+- rebuild-c, one `make signoff` of a7f0169 from an empty build folder, rebuilt A0 from synthesis to close-n,
+  whose DEF is close-m's byte for byte, and routed B0's ECO clean (eco-b0-p, whose DEF is eco-b0-o's byte for
+  byte) 3 h 6 min 38 s after its start, with the new thread counts (`runs/threads-a.rst`). A0's sign-off run
+  then gave SIGNOFF PASS and its own scripts passed, but B0's branch stopped before B0's close: the recipe's
+  two branches each ran make on the flow's targets, and they checked the same stamp at once. 70bca8d builds
+  A0's GDS before the branches and writes each stamp's new hash to a file of its own; its `make signoff` on
+  the same build folder then built nothing before the recipe and gave SIGNOFF PASS at both levels with every own script passing, in 23 min 25 s (signoff-o) (`runs/rebuild-c.rst`).
+  One make from empty of 70bca8d would take about 3 h 30 min on that day's machine, within the 5 h; it has not
+  been run.
 
-Neither level is a release: eco-b0-o ran on rebuild-b's A0 build folder, outside make, and signoff-n on that
-build. A `make signoff` of a7f0169 from an empty build folder is the next step; until one finishes with
-SIGNOFF PASS at both levels within 5 h, release 1.1 is open. Earlier make runs from empty: rebuild-a of
-56849d7 and rebuild-b of 0cd2eda stopped in B0's ECO on `_005486_` (`runs/rebuild-a.rst`,
+Neither level is a release: no single `make signoff` from an empty build folder has ended with SIGNOFF PASS at
+both levels. That run, of 70bca8d or later, started early in a session, is release 1.1. Earlier make runs from
+empty: rebuild-a of 56849d7 and rebuild-b of 0cd2eda stopped in B0's ECO on `_005486_` (`runs/rebuild-a.rst`,
 `runs/rebuild-b.rst`); two of d3cba17 and cbe4ec7 were stopped in the session before them
 (`runs/postroute-j.rst`).
 
@@ -63,7 +67,10 @@ in `runs/signoff.csv`, in `runs/signoff-j.rst` with excerpts in `runs/signoff-j-
 and eco-b0-k (scripts of e714a5c) are in `runs/postroute-j.rst`, and their sign-off run signoff-k, not
 recorded in `runs/signoff.csv` either, in `runs/signoff-k.rst`. Those of rebuild-a, the `make signoff` of 56849d7
 from an empty build folder (route-j, postroute-l, close-l, A0's sign-off run signoff-l, and eco-b0-m, which
-stopped), are in `runs/rebuild-a.rst` with excerpts in `runs/signoff-l-excerpts.txt`.
+stopped), are in `runs/rebuild-a.rst` with excerpts in `runs/signoff-l-excerpts.txt`. Those of rebuild-c (close-n
+and eco-b0-p, byte for byte close-m and eco-b0-o, judged by signoff-o and signoff-n with SIGNOFF PASS at both
+levels) are in the table of `runs/eco-b0-o.rst`, with excerpts in `runs/signoff-o-a0-excerpts.txt` and
+`runs/signoff-o-b0-excerpts.txt`; they are not recorded in `runs/signoff.csv`, since they are no release.
 
 Figures are from the run named, built by make with the scripts of the commit named, in `build/flow_g` (A0)
 and `build/flow_g_b0` (B0): route-g with 7ec4ffc, postroute-h, close-h and eco-b0-h with 5b068e9. signoff-i
@@ -163,10 +170,11 @@ Open, and weaknesses that are known:
   figure; the hold swaps that follow then see it;
 - B0 keeps A0's clock wires; its `core_clk` arrives at most 3.2 ps later at a register pin than A0's
   (eco-b0-o against close-m on signoff-n's extraction, as eco-b0-j against close-j);
-- release 1.1 is not made (see above): no `make signoff` from an empty build folder has yet ended with
+- release 1.1 is not made (see above): no single `make signoff` from an empty build folder has yet ended with
   SIGNOFF PASS at both levels. rebuild-a and rebuild-b stopped in B0's ECO on the marker that the macro-edge
-  obstructions now keep away (`runs/rebuild-a.rst`, `runs/rebuild-b.rst`); their stages before the ECO took
-  3 h 14 min and 3 h 28 min at the old thread counts, on slow days;
+  obstructions now keep away (`runs/rebuild-a.rst`, `runs/rebuild-b.rst`); rebuild-c reached the end of B0's
+  route in 3 h 6 min 38 s and then stopped on two makes checking one stamp at once, which 70bca8d mends, and
+  a second make of 70bca8d on its build folder finished it (`runs/rebuild-c.rst`);
 - `make signoff` starts A0's sign-off run only once B0's ECO has routed (it then runs beside B0's close and
   sign-off run), so when B0's ECO stops, make judges neither level;
 - B0's ECO still stops on any marker that its route leaves on a net that it routed. Rounds that remove the
