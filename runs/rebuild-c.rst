@@ -109,3 +109,21 @@ electrical and clocks checks are signoff-n's, apart from the seconds and the ord
 (compared after sorting, ``runs/signoff-o-a0-excerpts.txt`` and ``runs/signoff-o-b0-excerpts.txt``); the
 figures of both levels are those of ``runs/eco-b0-o.rst``'s table. The hand-off views of A0 were built on this
 build folder (``make views_a0``: every timing model read back against the 397 ports).
+
+Release bars
+------------
+
+``signoff run ... --release`` of each level, in the clone of 70bca8d where the lock is compared, on rebuild-c's
+build folder, side by side with their own output folders, from 20:47 to 21:05 UTC:
+
+=================  =========================================================================================
+level              outcome
+=================  =========================================================================================
+``veery_pf``       SIGNOFF PASS under the release bars, 17 min 34 s, at most 8.8 GB: 29 checks passed; frozen,
+                   antenna, rebuilt, levels and faults not applicable
+``veery_pf_b0``    SIGNOFF PASS under the release bars, 17 min 50 s, at most 12.4 GB: 30 checks passed, frozen
+                   and record among them; antenna, rebuilt, levels and faults not applicable
+=================  =========================================================================================
+
+They show that nothing is open on these databases under the release bars; they are not release runs, since
+rebuild-c is not one make from an empty build folder.
