@@ -108,7 +108,10 @@ Since both levels' databases are those of signoff-n, signoff-o's verdict lines a
 electrical and clocks checks are signoff-n's, apart from the seconds and the order in which the checks ended
 (compared after sorting, ``runs/signoff-o-a0-excerpts.txt`` and ``runs/signoff-o-b0-excerpts.txt``); the
 figures of both levels are those of ``runs/eco-b0-o.rst``'s table. The hand-off views of A0 were built on this
-build folder (``make views_a0``: every timing model read back against the 397 ports).
+build folder (``make views_a0``: every timing model read back against the 397 ports); B0's were not built.
+
+The layout pictures are written by ``flow/layout_picture.py`` in each level's GDS stage: A0's is
+``runs/close-k.png`` byte for byte (``cmp``), and B0's is committed as ``runs/eco-b0-p.png``.
 
 Release bars
 ------------

@@ -132,3 +132,6 @@ folder, finished by a second ``make signoff`` of 70bca8d on the same build folde
 its recipe (``runs/rebuild-c.rst``). route-l and postroute-n repeat route-k's and postroute-m's passes and
 markers; close-n's and eco-b0-p's DEFs are close-m's and eco-b0-o's byte for byte, so their rows are those of
 close-m and eco-b0-o, with signoff-o's timing, which equals signoff-n's.
+
+threads-a (``runs/threads-a.rst``) decided the thread counts of placement, the clock tree, hold repair and the
+global route: each stage's database at 14 threads is the same as at 4, so it has no row of its own.
