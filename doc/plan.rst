@@ -836,13 +836,14 @@ stages that together pass the memory may run side by side. The stages run one af
 and the detailed route, the post-route stage and the ECO each take 31 to 37 GB, so nothing runs beside them.
 Those three run on 14 threads, and so do placement, the clock tree, hold repair and the global-route stage,
 whose databases are the same at 14 threads as at 4 (``runs/threads-a.rst``); the other stages take a few
-minutes at 4. Once B0's ECO has routed, A0's GDS, sign-off run (about 9 GB) and own scripts go beside B0's
-close, GDS, sign-off run (about 12 GB) and report (about 3 GB), and B0's own scripts follow. Each run record of
+minutes at 4. A0's GDS is built before B0's ECO. Once the ECO has routed, A0's sign-off run (about 9 GB) and
+own scripts go beside B0's close, GDS, sign-off run (about 12 GB) and report (about 3 GB), and B0's own scripts
+follow. Each run record of
 a make from empty gives every stage's wall time and peak memory from ``logs/stage_times.txt`` (GNU time).
 The detailed route is the largest stage, and its time moves with the machine: route-i took 1 h 16 min,
 route-k, with the same passes, 1 h 42 min on a slower day, and route-l 1 h 6 min. Only one make at a time checks
 the flow's stamps: in rebuild-c, a make of A0's GDS in one branch and of B0's close in the other checked the
 same stamp at once, and one removed the other's new hash file and stopped. A0's GDS is therefore built before
 the branches, and each stamp writes its new hash to a file named for its shell. rebuild-c reached the end of
-B0's route in 3 h 7 min, and the recipe after it took 23 min, so one make from empty takes about 3 h 30 min on
-that day's machine (``runs/rebuild-c.rst``).
+B0's route in 3 h 7 min, and the recipe after it took 23 min in a second make, so one make from empty would
+take about 3 h 30 min on that day's machine; that single make has not been run (``runs/rebuild-c.rst``).

@@ -136,7 +136,11 @@ Closed:
 - since release 1.0, too: the obstructions that keep new wires at the clock rule's spacing while the rule is
   off (`runs/postroute-j.rst`; eco-b0-i's two corner-spacing markers and its coupling on the clock trunk),
   measured by `scripts/clock_neighbours.py` in both levels' own scripts, and the post-route stage's resize of
-  a clock buffer whose net is over the clock slew target.
+  a clock buffer whose net is over the clock slew target;
+- since release 1.0, too: B0's ECO routes clean with obstructions along the macro edges (eco-b0-o and
+  eco-b0-p, fc53507; `runs/eco-b0-o.rst`), both levels of rebuild-c's databases give SIGNOFF PASS with every
+  own script passing (signoff-n, signoff-o) and pass under the release bars, and `make signoff` no longer runs
+  two makes over the same stamps (70bca8d, `runs/rebuild-c.rst`).
 
 Open, and weaknesses that are known:
 
@@ -210,7 +214,7 @@ project needs installed. The ASAP7 platform files are read where they lie under
 | `make cts`, `stitch`, `hold`, `grt`, `route`, `postroute`, `close`, `gds` | the stages after placement in that order: clock tree, scan chains in leaf clock order, hold repair in both modes, global route with its repairs, detailed route (after the congestion-band check), a route that meets every limit kept as it is or else repair on extracted parasitics (clock leaf buffers, slew, setup, hold) with a route of the changed nets, threshold swaps on the route's own extraction and fill, GDS; `BUILD=build/NAME` picks the build folder |
 | `make eco_b0` | the B0 ECO on A0's final database into `build/NAME_b0`, with its route, close stage and touched list |
 | `make views` (`views_a0`, `views_b0`) | the hand-off views of A0 and B0 in `build/NAME/views`: GDS, abstract LEF, a Liberty model at SS, TT and FF (each read back against the ports), netlist, SPEF for each corner and the SDC of each mode (`doc/integration.rst`) |
-| `make signoff` | the whole flow to GDS for A0 and B0, a whole `signoff run` of each level and the project's own scripts; once B0's ECO has routed, A0's GDS, sign-off run and own scripts go beside B0's close, GDS, sign-off run and report, and B0's own scripts follow (see Flow time in the plan) |
+| `make signoff` | the whole flow to GDS for A0 and B0, a whole `signoff run` of each level and the project's own scripts; A0's GDS comes first; once B0's ECO has routed, A0's sign-off run and own scripts go beside B0's close, GDS, sign-off run and report, and B0's own scripts follow (see Flow time in the plan) |
 | `make own_checks`, `own_checks_b0` | each level's own scripts, side by side (`scripts/run_jobs.sh`), each with its log under the level's `logs/own/` |
 
 Each flow step appends its wall time and peak memory (GNU time) to `logs/stage_times.txt` in its build folder.
