@@ -233,6 +233,20 @@ class StrideTest(unittest.TestCase):
         model.train(pc, base + 3009)
         self.assertEqual(entry[1:], [base + 3009, 4, 0])
 
+    def test_exact_delta_across_the_ends_of_the_line_space(self):
+        top = (1 << 46) - 1
+        cases = [
+            ([top - 5, top - 3, top - 1, 0], []),
+            ([4, 2, 0, top - 1], []),
+            ([top - 1, 1, 4, 7], [0x13]),
+            ([1, top - 1, top - 4, top - 7], [top - 19]),
+        ]
+        for number, (lines, expected) in enumerate(cases):
+            model = VeeryPfModel(Config(control=0x2, throttle=0x01010100))
+            pc = 0x00007F0000400140 + (number << 22)
+            candidates = [model.train(pc, line).stride_candidate for line in lines]
+            self.assertEqual([candidate[0] for candidate in candidates if candidate], expected, f"lines {lines}")
+
     def test_tag_miss_replaces(self):
         model = VeeryPfModel()
         first = 0x00007F0000400100
@@ -322,6 +336,18 @@ class ThrottleTest(unittest.TestCase):
         for _ in range(10):
             self.feed(model, STRIDE, 0, 256)
         self.assertEqual(model.throttle.degree[STRIDE], 1)
+
+
+    def test_minimum_above_maximum_wins(self):
+        model = VeeryPfModel(Config(spatial_degree=0x0009070D, stride_degree=0x00030206, throttle=0x01010008))
+        self.assertEqual(model.throttle.degree, [9, 3])
+        for source in (SPATIAL, STRIDE):
+            self.feed(model, source, 8, 0)
+            self.assertEqual(model.throttle.degree[source], [13, 6][source == STRIDE])
+            self.feed(model, source, 5, 3, late=2)
+            self.assertEqual(model.throttle.degree[source], [13, 6][source == STRIDE])
+            self.feed(model, source, 0, 8)
+            self.assertEqual(model.throttle.degree[source], [13, 6][source == STRIDE])
 
 
 class ControlTest(unittest.TestCase):

@@ -139,6 +139,12 @@ module stride_table (
     return (augend ^ addend ^ sum) == carry;
   endfunction
 
+  // Where sum_equals holds, the carry out of bit 45 in the same carry-free form. The sum is exact (no wrap at
+  // 2^46) when this carry equals the sign of the addend: 0 for an addend taken as positive, 1 for a negative one.
+  function automatic logic sum_carry_out(input logic augend_top, input logic addend_top, input logic sum_top);
+    return (augend_top & addend_top) | ((augend_top | addend_top) & ~sum_top);
+  endfunction
+
   logic [3:0]  stored_tag;
   logic [45:0] stored_last;
   logic [11:0] stored_stride;
@@ -166,15 +172,15 @@ module stride_table (
   logic        low_borrow;
   logic        upper_equal;
   logic [1:0]  range_case;
-  logic        line_upper_next;         // line upper half is one above the last upper half
-  logic        last_upper_next;         // last upper half is one above the line upper half
+  logic        line_upper_next;         // line upper half is one above the last upper half, without wrapping
+  logic        last_upper_next;         // last upper half is one above the line upper half, without wrapping
 
   assign line_upper = {read_line[45:12], 12'd0};
   assign last_upper = {stored_last[45:12], 12'd0};
   assign low_borrow = read_line[11:0] < stored_last[11:0];
   assign upper_equal = read_line[45:12] == stored_last[45:12];
-  assign line_upper_next = sum_equals(last_upper, 46'd4096, line_upper);
-  assign last_upper_next = sum_equals(line_upper, 46'd4096, last_upper);
+  assign line_upper_next = sum_equals(last_upper, 46'd4096, line_upper) & ~sum_carry_out(stored_last[45], 1'b0, read_line[45]);
+  assign last_upper_next = sum_equals(line_upper, 46'd4096, last_upper) & ~sum_carry_out(read_line[45], 1'b0, stored_last[45]);
 
   assign range_case = {delta_low[11], low_borrow};
 
@@ -187,7 +193,8 @@ module stride_table (
     endcase
   end
 
-  assign stride_repeat = tag_hit & (|stored_stride) & sum_equals(stored_last, {{34{stored_stride[11]}}, stored_stride}, read_line);
+  assign stride_repeat = tag_hit & (|stored_stride) & sum_equals(stored_last, {{34{stored_stride[11]}}, stored_stride}, read_line)
+                       & (sum_carry_out(stored_last[45], stored_stride[11], read_line[45]) == stored_stride[11]);
 
   always_comb begin
     next_stride = stored_stride;

@@ -134,21 +134,22 @@ module throttle (
   end
 
   // DEGREES
-  // A stepped degree below the minimum takes the minimum, else one above the maximum takes the maximum.
+  // A stepped degree is clamped to the maximum and then to the minimum, so the minimum wins when it is set above
+  // the maximum.
   logic signed [7:0] spatial_step;
   logic signed [7:0] stride_step;
+  logic signed [7:0] spatial_capped;
+  logic signed [7:0] stride_capped;
   logic [5:0]        spatial_clamped;
   logic [3:0]        stride_clamped;
 
   assign spatial_step = $signed({2'b00, spatial_degree}) + $signed({7'd0, step_up[0]}) - $signed({7'd0, step_down[0]});
   assign stride_step = $signed({4'd0, stride_degree}) + $signed({7'd0, step_up[1]}) - $signed({7'd0, step_down[1]});
 
-  assign spatial_clamped = (spatial_step < $signed({2'b00, cfg_spatial_min})) ? cfg_spatial_min
-                         : (spatial_step > $signed({2'b00, cfg_spatial_max})) ? cfg_spatial_max
-                         : spatial_step[5:0];
-  assign stride_clamped = (stride_step < $signed({4'd0, cfg_stride_min})) ? cfg_stride_min
-                        : (stride_step > $signed({4'd0, cfg_stride_max})) ? cfg_stride_max
-                        : stride_step[3:0];
+  assign spatial_capped = (spatial_step > $signed({2'b00, cfg_spatial_max})) ? $signed({2'b00, cfg_spatial_max}) : spatial_step;
+  assign stride_capped = (stride_step > $signed({4'd0, cfg_stride_max})) ? $signed({4'd0, cfg_stride_max}) : stride_step;
+  assign spatial_clamped = (spatial_capped < $signed({2'b00, cfg_spatial_min})) ? cfg_spatial_min : spatial_capped[5:0];
+  assign stride_clamped = (stride_capped < $signed({4'd0, cfg_stride_min})) ? cfg_stride_min : stride_capped[3:0];
 
   always_ff @(posedge unit_clk) begin
     if (rst_q) begin

@@ -2683,6 +2683,115 @@ module veery_pf_tb;
       fail($sformatf("stride target met in flight: %0d candidates filtered, expected 8", value - prior));
   endtask
 
+  // TEST: STRIDE ACROSS THE ENDS OF THE LINE SPACE
+  // The delta is the exact difference of two 46-bit lines (Implementation plan, Stride detector): a step across
+  // the top or bottom of the line space is neither a repeat of a short stride nor learnt as one.
+  task automatic wrap_events(input bit [45:0] lines [$]);
+    bit [47:0] pc;
+    pc = random_pc();
+    stride_preamble(pc, LOAD, 2'd1);
+    foreach (lines[i]) begin
+      ev_push(pc, lines[i], LOAD, 2'd1, 1'b0);
+      idle_push(2);
+    end
+  endtask
+
+  task automatic test_stride_wrap();
+    bit [31:0] prior;
+    configure(CONTROL, 32'h2);
+    configure(THROTTLE, 32'h0101_0100);
+    sb_clear();
+    sb_on = 1'b1;
+    counter_read(STRIDE_CANDIDATES, prior);
+    // stride 2 learnt below the top, repeated once (its candidate leaves the page), then a step to line 0
+    wrap_events('{46'h3FFF_FFFF_FFFA, 46'h3FFF_FFFF_FFFC, 46'h3FFF_FFFF_FFFE, 46'h0000_0000_0000});
+    drain(40);
+    sb_check("stride 2 across the top of the line space");
+    // stride -2 learnt above line 0, repeated once (its candidate leaves the page), then a step to the top
+    wrap_events('{46'h0000_0000_0004, 46'h0000_0000_0002, 46'h0000_0000_0000, 46'h3FFF_FFFF_FFFE});
+    wrap_events('{46'h0000_0000_0004, 46'h0000_0000_0002, 46'h0000_0000_0000, 46'h3FFF_FFFF_FFFF});
+    drain(40);
+    sb_check("stride -2 across the bottom of the line space");
+    // a step across the top is out of range, so stride 3 is learnt on the third event and repeated on the fourth
+    wrap_events('{46'h3FFF_FFFF_FFFE, 46'h0000_0000_0001, 46'h0000_0000_0004, 46'h0000_0000_0007});
+    expect_word({1'b0, 1'b1, 46'h0000_0000_0013});
+    drain(40);
+    sb_check("stride 3 learnt after a step across the top");
+    // the same downwards: stride -3 learnt on the third event
+    wrap_events('{46'h0000_0000_0001, 46'h3FFF_FFFF_FFFE, 46'h3FFF_FFFF_FFFB, 46'h3FFF_FFFF_FFF8});
+    expect_word({1'b0, 1'b1, 46'h3FFF_FFFF_FFEC});
+    drain(40);
+    sb_check("stride -3 learnt after a step across the bottom");
+    counter_expect(STRIDE_CANDIDATES, longint'(prior) + 2, "stride candidates across the ends of the line space");
+  endtask
+
+  // TEST: DEGREE LIMITS WITH THE MINIMUM ABOVE THE MAXIMUM
+  // At an interval end the stepped degree is clamped to the maximum and then to the minimum, so the minimum wins
+  // when it is set above the maximum (Implementation plan, Throttle).
+  task automatic clamp_feedback(input bit stride, input int used, input int late, input int total);
+    for (int i = 0; i < total; i++) begin
+      bit [49:0] word;
+      word = {2'b00, 1'b0, stride, fresh_region(), 6'($urandom)};
+      word[48] = i < used;
+      word[49] = i < late;
+      feedback_queue.push_back(word);
+    end
+    while (feedback_queue.size() != 0) @(core_tick_done);
+    wait_core(20);
+  endtask
+
+  task automatic test_degree_clamp();
+    key_t wide;
+    key_t one [$];
+    bit [47:0] pc;
+    int count;
+    bit [31:0] prior;
+    // spatial degree: minimum 13, maximum 7, initial 9 (the initial degree stands until the first interval end)
+    reg_write(CONTROL, 32'h1);
+    reg_write(SPATIAL_DEGREE, 32'h0009_070D);
+    reg_write(THROTTLE, 32'h0001_0008);
+    settle();
+    if (m_spatial_degree != 9) fail("bench: initial spatial degree is not 9");
+    sb_clear();
+    sb_on = 1'b1;
+    wide = new_key(40);
+    train_region(wide);
+    fill(140);
+    drain(60);
+    one.push_back(wide);
+    replay_each(one, "initial spatial degree 9");
+    clamp_feedback(1'b0, 8, 0, 8);
+    m_spatial_degree = 13;
+    replay_each(one, "spatial degree 13 after a rising interval");
+    clamp_feedback(1'b0, 5, 2, 8);
+    replay_each(one, "spatial degree 13 after a steady interval");
+    clamp_feedback(1'b0, 0, 0, 8);
+    replay_each(one, "spatial degree 13 after a falling interval");
+    // stride degree: minimum 6, maximum 2, initial 3
+    configure(CONTROL, 32'h2);
+    configure(STRIDE_DEGREE, 32'h0003_0206);
+    configure(THROTTLE, 32'h0201_0008);
+    sb_clear();
+    counter_read(STRIDE_CANDIDATES, prior);
+    count = 0;
+    pc = random_pc();
+    stride_preamble(pc, LOAD, 2'd1);
+    count += stride_run(pc, {fresh_region(), 6'd0}, 1, 8, 3, 2, 1'b1);
+    drain(40);
+    sb_check("initial stride degree 3");
+    for (int step = 0; step < 3; step++) begin
+      if (step == 0) clamp_feedback(1'b1, 8, 0, 8);
+      if (step == 1) clamp_feedback(1'b1, 5, 2, 8);
+      if (step == 2) clamp_feedback(1'b1, 0, 0, 8);
+      pc = random_pc();
+      stride_preamble(pc, LOAD, 2'd1);
+      count += stride_run(pc, {fresh_region(), 6'd0}, 1, 8, 6, 2, 1'b1);
+      drain(40);
+      sb_check($sformatf("stride degree 6 after interval %0d", step));
+    end
+    counter_expect(STRIDE_CANDIDATES, longint'(prior) + count, "stride candidates at the clamped degree");
+  endtask
+
   // TEST: MODEL VECTORS
   logic [167:0] stimulus [0:65535];
 
@@ -2806,6 +2915,8 @@ module veery_pf_tb;
       "reset_read": test_reset_read();
       "protocol": test_protocol();
       "model": test_model();
+      "stride_wrap": test_stride_wrap();
+      "degree_clamp": test_degree_clamp();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain(20);
