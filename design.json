@@ -67,8 +67,7 @@
       "+test=reset_config",
       "+test=reset_read",
       "+test=protocol",
-      "+test=stride_wrap",
-      "+test=degree_clamp",
+      "+test=wrap_clamp",
       "+test=model +case=spatial_basic,back_to_back_alloc,pht_set_conflict",
       "+test=model +case=stride_basic,feedback_throttle,random_spaced"
     ]

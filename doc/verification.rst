@@ -87,7 +87,7 @@ These checks run on every clock edge once the first reset has acted.
 Runs
 ----
 
-Thirteen runs make up the sign-off list. Each ends with ``BENCH PASS`` or prints ``BENCH FAIL``.
+Twelve runs make up the sign-off list. Each ends with ``BENCH PASS`` or prints ``BENCH FAIL``.
 
 .. list-table::
    :header-rows: 1
@@ -173,20 +173,17 @@ Thirteen runs make up the sign-off list. Each ends with ``BENCH PASS`` or prints
        queue, in a channel and in the filter right after its handshake.
      - Registers, AHB-Lite slave, Request channels, Where requests meet; Throttle and Stride detector
        (plan); R5
-   * - ``+test=stride_wrap``
-     - Stride side only, stride threshold 1. Four trains of four events, three cycles apart, by fresh PCs
+   * - ``+test=wrap_clamp``
+     - Two sections. Stride side only, stride threshold 1. Four trains of four events, three cycles apart, by fresh PCs
        across the top and bottom of the 46-bit line space: a stride of 2 or -2 learnt near one end and
        followed by a step across it (lines 3ffffffffffa to 0, and 4 down to 3ffffffffffe or
        3fffffffffff) gives no candidate, and a step across an end is out of range, so a stride of 3 or -3
        is learnt on the third event and gives one candidate on the fourth (lines 13 and 3fffffffffec).
-       ``stride_candidates`` rises by 2.
-     - Stride detector (plan)
-   * - ``+test=degree_clamp``
-     - Each degree with its minimum above its maximum (spatial 13 and 7, initial 9; stride 6 and 2,
+       ``stride_candidates`` rises by 2. Then each degree with its minimum above its maximum (spatial 13 and 7, initial 9; stride 6 and 2,
        initial 3) and an interval of 8: the initial degree stands until the first interval end, and the
        degree is the minimum after a rising, a steady (5 used, 2 of them late, 3 unused) and a falling
        interval, shown by the length of a 40-line replay and by the candidates of a stride run.
-     - Throttle (plan)
+     - Stride detector and Throttle (plan)
    * - ``+test=model +case=spatial_basic,back_to_back_alloc,pht_set_conflict``
      - Plays each model case from the end of the init sweep, with channels always ready and the reset
        configuration, and compares the requests as a multiset and all 16 counters exactly. Cases after

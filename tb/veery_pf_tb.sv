@@ -2915,8 +2915,10 @@ module veery_pf_tb;
       "reset_read": test_reset_read();
       "protocol": test_protocol();
       "model": test_model();
-      "stride_wrap": test_stride_wrap();
-      "degree_clamp": test_degree_clamp();
+      "wrap_clamp": begin
+        test_stride_wrap();
+        test_degree_clamp();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain(20);
