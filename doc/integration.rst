@@ -150,7 +150,8 @@ ports                                       clock      input delay (max)    outp
 
 Inputs are modelled as driven by ``BUFx4_ASAP7_75t_L`` and outputs load 10 fF. Every input and output is
 registered inside the block, except ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp``, which are driven
-from registers through the read multiplexer.
+from registers through the read multiplexer, and ``req0_ready`` and ``req1_ready``, which complete the
+handshake in their own cycle and select the channels' and the queue's next state.
 
 Resets
 ------

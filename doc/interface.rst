@@ -9,7 +9,9 @@ Ports
 -----
 
 Every input and output is registered inside the block, except ``ahb_hrdata``, ``ahb_hreadyout`` and
-``ahb_hresp``, which are driven from registers through the read multiplexer.
+``ahb_hresp``, which are driven from registers through the read multiplexer, and ``req0_ready`` and
+``req1_ready``, which complete the handshake in their own cycle and select the channels' and the queue's
+next state, as valid/ready requires (their 530 ps budget is timed).
 
 =====  =================  ===  =====  =========  ======================================================
 edge   port               dir  width  clock      meaning
@@ -78,7 +80,9 @@ Registers
 ---------
 
 All registers are 32 bits wide and are accessed as words. Reserved bits read 0 and ignore writes.
-Tuning registers are written in the fabric domain and sent whole to the core.
+Tuning registers are written in the fabric domain and sent whole to the core. With no transfer running, a
+tuning write is in force in the core at most one fabric cycle and four core cycles after the end of its data
+phase.
 
 ======  ==================  ====  ===========  ===================================================
 offset  register            type  reset        fields
@@ -103,7 +107,8 @@ to      ``COUNTER15``                          as a snapshot from the core
 
 Other offsets read 0. Writes to read-only or unmapped offsets are ignored. Both complete with OKAY.
 
-The reset value of ``STATUS`` is 1 in bit 0; bits 1 and 2 follow the core within a few fabric cycles.
+The reset value of ``STATUS`` is 1 in bit 0; bits 1 and 2 follow the core within 6 fabric cycles at the rated
+clocks.
 
 Event counters
 ~~~~~~~~~~~~~~
@@ -118,7 +123,7 @@ n    counter                  counts
 2    ``region_allocations``   region table allocations
 3    ``region_trained``       evictions that sent a PHT update
 4    ``region_untrainable``   write buffer entries discarded when full
-5    ``pht_lookups``          PHT lookups issued
+5    ``pht_lookups``          PHT lookups that read the macros (not those of counter 7)
 6    ``pht_hits``             lookups that hit (including those then dropped by a full replay buffer)
 7    ``pht_lookups_dropped``  lookups dropped because an update took the port
 8    ``pht_updates_dropped``  updates dropped because the update queue was full
@@ -143,7 +148,7 @@ high.
   phase, and a configuration transfer to the core follows.
 - Read of a tuning register or ``STATUS``: zero wait states.
 - Read of a counter: ``ahb_hreadyout`` is low until the snapshot returns from the core, so the data phase
-  takes about 5 fabric cycles. If the core is seen in reset when the read starts or while it waits, the read ends with an
+  has at most 5 wait states at the rated clocks. If the core is seen in reset when the read starts or while it waits, the read ends with an
   ERROR response.
 
 The slave's address phase register is not reset. It samples the address phase whenever ``ahb_hready``
@@ -165,8 +170,8 @@ Core reset (``core_rst_n`` low for at least 20 ns):
 - ``req0_valid`` and ``req1_valid`` fall within 4 core cycles of ``core_rst_n`` falling and stay low until
   after the init sweep. Requests in flight are abandoned without a handshake.
 - ``trn_`` and ``fb_`` events are ignored from 3 cycles after ``core_rst_n`` falls until 3 cycles after it
-  rises. After that the init sweep runs for 256 cycles, during which events that pass the filter are counted
-  in ``train_dropped`` and do not train. Feedback is processed normally after the reset.
+  rises. After that, events that pass the filter in the next 255 cycles are counted in ``train_dropped``
+  and do not train, while the 256-cycle init sweep ends. Feedback is processed normally after the reset.
 - Counters and the core configuration return to their reset values. The core then requests the
   configuration, and the fabric sends the current tuning registers.
 - A counter read while the core is in reset ends with ERROR. Tuning register writes complete normally and
@@ -181,6 +186,10 @@ Fabric reset (``fab_rst_n`` low for at least 16 ns):
 
 Both resets together behave as each alone. Their order of release is free.
 
+Either clock may run below its rated frequency, and either may be the faster, since every crossing is a
+four-phase handshake; the minimum reset lengths then also hold in cycles (``core_rst_n`` 17 core and 5
+fabric cycles, ``fab_rst_n`` 4 fabric cycles).
+
 Latency and throughput
 ----------------------
 
@@ -192,6 +201,8 @@ source is ahead of it.
 
 Where requests meet
 -------------------
+
+Feedback takes part in these cases in the cycle after it is on the pins, where it is registered.
 
 =====================================================  ===============================================
 case                                                   outcome

@@ -133,11 +133,11 @@ hit is not read and does not train.
 The write buffer holds four entries (entry number, trigger word, row, and which of the two writes are
 still due). The trigger word drains on a cycle in which the trigger macro is not read, and the row on a
 cycle in which the bitmap write port has no hit. An allocation to an entry number already in the buffer
-replaces that buffer entry. When the buffer is full at an allocation, its oldest entry is discarded, the
+replaces that buffer entry. When the buffer is still full after that cycle's drains at an allocation, its oldest entry is discarded, the
 region it belongs to is marked untrainable so that it never trains with lost data, and the loss is counted.
 The untrainable bit is cleared only by the entry's next allocation, so later hits do not make the region
-trainable again. A hit always sets the trained bit, also a hit on the trigger line alone; such a region
-trains a pattern that replays nothing.
+trainable again. A hit sets the trained bit, also a hit on the trigger line alone (such a region trains a
+pattern that replays nothing), unless the region is untrainable.
 
 Every hit frees the trigger port, so the buffer does not fill in mixed traffic. A run of more than four
 consecutive allocations with trained victims reads the trigger macro in every cycle and overflows the
@@ -173,6 +173,11 @@ read the macros after the last write to the set; otherwise it waits for another 
 itself. Updates to one set are serialized, and an update reads only while it is the oldest queued update
 of its set. An update that has waited 16 cycles takes the port for its read and for its write, and a lookup
 to that bank in either cycle is dropped and counted, even one of the same set.
+
+An eviction's update reaches the update queue in cycle 4 of the evicting event, and is dropped, unless it
+merges, when four updates are queued at the start of that cycle. A queued update takes the first read of its
+set that reaches the bank registers while it is the oldest queued update of its set, a lookup's or its own,
+unless a write to the set came after that read, and it writes three or more cycles after that read.
 
 After a core reset an init sweep writes zero to every tag word (256 cycles, all four tag macros in
 parallel). Lookups are not issued and training events are dropped until it ends. Pattern words need no
@@ -216,7 +221,8 @@ Issue queue
 ~~~~~~~~~~~
 
 Each cycle up to three candidates arrive: two from the pickers and one from the stride detector, in that
-priority order. They pass two stages.
+priority order. A stride candidate is compared in cycle 4 of its event, and picked lines in cycle 6 or later.
+They pass two stages.
 
 - Compare, in the cycle of arrival: the candidate's line is compared with the recent-issue filter, the
   queue entries and the channel registers as they stand at the start of the cycle, with the candidates
@@ -269,9 +275,11 @@ When used plus unused reaches the interval (a setting of 0 acts as 1024), the in
 source: the degree rises by one when ``4 x used >= 3 x total``, or when ``2 x used >= total`` and
 ``2 x late >= used``; it falls by one when ``2 x used < total``; it stays within the source's minimum and
 maximum (the minimum wins when it is set above the maximum), and a degree found outside them is clamped
-at every interval end. Feedback in the cycle of a configuration load counts toward the new interval. The counts then clear. A
-spatial degree of 0 replays no lines, and a stride degree of 0 sends no stride candidates. Degrees and counts restart at their initial values whenever a configuration
-is loaded.
+at every interval end. The step is applied to the degree as it stands and the result is clamped. The counts
+then clear. An interval whose last word is on the pins in cycle f ends in cycle f+2, and the new degree
+applies to hits compared (cycle 4) and stride candidates formed (cycle 3) from cycle f+3. A spatial degree
+of 0 replays no lines, and a stride degree of 0 sends no stride candidates. Degrees and counts restart at
+their initial values whenever a configuration is loaded (Configuration handshake).
 
 Clocks, resets and test
 -----------------------
@@ -309,6 +317,13 @@ acknowledge and clears its request flag. The fabric drops the request once it se
 the core drops the acknowledge once it sees the request low. The held word never changes while the
 request is high, so the core loads one consistent word. A fabric reset during a transfer may let the core
 load a mixed word, and the send-pending bit set by that reset then sends the whole configuration again.
+
+The new word is in force from the core cycle after the synchronized request rises (the load cycle). An event
+uses the new filter and spatial enable when its cycle 1 is the load cycle or later, the new stride enable and
+threshold when its cycle 3 is, and a hit the new replay threshold when its cycle 4 is. The degrees and the
+throttle counts restart at the end of the load cycle, so the initial degrees are in force from the next
+cycle, and feedback registered in the load cycle (on the pins in the cycle before) counts toward the new
+interval.
 
 Counter snapshot handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
