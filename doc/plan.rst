@@ -615,7 +615,10 @@ RTL freeze
 The RTL is frozen at commit 41f4f77 ("README: name the two later commits that leave route-d's and signoff-b's
 figures as they are"). The bench, coverage (99.8% of lines, 98.8% of branches) and mutant checks pass on it.
 Later RTL changes need a reason from a report, a review or a failing test, and the commit that makes one names
-that reason. The first such change is the issue queue's duplicate compare, whose reason is signoff-b.
+that reason. The first such change is the issue queue's duplicate compare, whose reason is signoff-b. The
+second (release 1.1) makes the stride table's repeat and range checks exact at the ends of the 46-bit line
+space and clamps a stepped degree to the maximum before the minimum; its reasons are the bench sections of
+``+test=wrap_clamp``, which fail without it.
 
 The outline was fixed with the freeze and is now a goal of the specification: a die of 34,400 to 34,900 um2,
 4:1 (3.96 to 4.04) with the long axis east-west. floorplan.tcl measures the frozen netlist at 8,903.5 um2 of
