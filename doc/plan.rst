@@ -616,7 +616,7 @@ The RTL is frozen at commit 41f4f77 ("README: name the two later commits that le
 figures as they are"). The bench, coverage (99.8% of lines, 98.8% of branches) and mutant checks pass on it.
 Later RTL changes need a reason from a report, a review or a failing test, and the commit that makes one names
 that reason. The first such change is the issue queue's duplicate compare, whose reason is signoff-b. The
-second (release 1.1) makes the stride table's repeat and range checks exact at the ends of the 46-bit line
+second (3b1fb11) makes the stride table's repeat and range checks exact at the ends of the 46-bit line
 space and clamps a stepped degree to the maximum before the minimum; its reasons are the bench sections of
 ``+test=wrap_clamp``, which fail without it.
 
@@ -864,4 +864,7 @@ the flow's stamps: in rebuild-c, a make of A0's GDS in one branch and of B0's cl
 same stamp at once, and one removed the other's new hash file and stopped. A0's GDS is therefore built before
 the branches, and each stamp writes its new hash to a file named for its shell. rebuild-c reached the end of
 B0's route in 3 h 7 min, and the recipe after it took 23 min in a second make, so one make from empty would
-take about 3 h 30 min on that day's machine; that single make has not been run (``runs/rebuild-c.rst``).
+take about 3 h 30 min on that day's machine; that single make has not been run (``runs/rebuild-c.rst``). The
+RTL of 3b1fb11 has no make from empty that ended: its global route stops on overflow at the calibrated
+adjustments, and with less held back on M4 and M6 its detailed route took about 30 minutes a pass
+(``runs/rebuild-d.rst``).

@@ -216,15 +216,24 @@ We built the testbench with Verilator 5.046 (``--binary --timing``) on the RTL, 
      - 1.000
      - ``+test=workload``
 
-All eleven runs pass with the final testbench and ``REGION_ENTRIES`` = 48 on the sign-off seed. They also
-pass on ``+seed=2`` and ``+seed=3`` with the page window at 600 ready cycles, before it was set to 300; the
-oldest page of any request on the sign-off seed was 69 ready cycles (workload run). An earlier state of the testbench passed on seeds 1 to 6, and with random and
+All twelve runs pass with the testbench and RTL of 3b1fb11 and later, and ``REGION_ENTRIES`` = 48 on the sign-off
+seed. The eleven runs before ``+test=wrap_clamp`` also passed on ``+seed=2`` and ``+seed=3`` with the page
+window at 600 ready cycles, before it was set to 300; the oldest page of any request on the sign-off seed was
+69 ready cycles (workload run). An earlier state of the testbench passed on seeds 1 to 6, and with random and
 all-ones initial state (``--x-initial unique`` with ``+verilator+rand+reset+2`` and ``+1``) on seeds 1 to 3
-against the 64-entry RTL. The final testbench has run from random and all-ones starts only on the gate-level
-netlists, in the sign-off command's gate-level simulation (signoff-b), where every run passed.
+against the 64-entry RTL. The testbench has run from random and all-ones starts only on the gate-level
+netlists, in the sign-off command's gate-level simulation, where every run passed.
 
-The figures below come from the whole sign-off run signoff-b (``signoff run signoff/veery_pf.toml``) on
-the final testbench and the 48-entry RTL. All eleven runs take 2.1 s of simulation together.
+``+test=wrap_clamp`` fails on the RTL of release 1.0: the stride section first, with unexpected requests
+``400000000008``, ``7ffffffffff6`` and ``400000000010``, and, in a run of the degree section alone, the replay
+after a steady interval holds 7 lines instead of 13. On a copy of the RTL with only the spatial clamp mended,
+the stride-degree part fails (``stride degree 6 after interval 1``: the degree was 2). These runs were our own
+Verilator builds outside the repository.
+
+The figures below come from the function checks of 374c286 (``make function``, ``signoff run
+signoff/veery_pf.toml --only lock,design,bench,coverage,mutants``), whose RTL and testbench are those of main.
+No whole sign-off run has judged the mended RTL, since no layout holds it yet, so its gate-level simulation
+has not run.
 
 .. list-table::
    :header-rows: 1
@@ -234,24 +243,24 @@ the final testbench and the 48-entry RTL. All eleven runs take 2.1 s of simulati
      - result
      - run
    * - bench
-     - 11 of 11 runs pass
-     - signoff-b
+     - 12 of 12 runs pass (16 of 16 items)
+     - function checks of 374c286
    * - line coverage
-     - 99.76% (842 of 844)
-     - signoff-b
+     - 99.77% (851 of 853)
+     - function checks of 374c286
    * - branch coverage
-     - 98.8% (250 of 253)
-     - signoff-b
+     - 98.8% (252 of 255)
+     - function checks of 374c286
    * - mutants, all modules
-     - 29 of 30 caught (26 needed)
-     - signoff-b
+     - 29 of 30 caught (26 needed; 2 others proved equivalent)
+     - function checks of 374c286
    * - mutants, control logic
-     - 20 of 20 caught (14 needed)
-     - signoff-b
+     - 20 of 20 caught (14 needed; 1 other proved equivalent)
+     - function checks of 374c286
    * - gate-level simulation
-     - 11 of 11 runs pass on the synthesized and the routed netlist, each from three random starts and
-       an all-ones start
-     - signoff-b
+     - not run on the mended RTL; on the RTL before it, 11 of 11 runs pass on the synthesized and the
+       routed netlist, each from three random starts and an all-ones start
+     - signoff-b; again in signoff-o (22 of 22 items)
 
 Two equivalent mutants were replaced by the command's proofs. The previous mutant run, on the RTL before
 the queue's clock-gate enables were taken from registers, left four survivors. Two of them got better

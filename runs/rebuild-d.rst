@@ -1,21 +1,22 @@
 rebuild-d: make signoff of release 1.1 from an empty build folder
 =================================================================
 
-Release 1.1 changes the RTL of both levels: the stride table's repeat and range checks are exact at the ends
-of the 46-bit line space, and the throttle clamps a stepped degree to the maximum and then to the minimum, so
-that the minimum wins when it is set above the maximum (commit 3b1fb11, bench run ``+test=wrap_clamp`` since
-374c286). Both levels are laid out again by the flow from synthesis: A0 by every stage, and B0 by the same
-scripted hold and transition ECO on the new A0. No functional ECO was made on the routed databases of release
-1.0, since the flow rebuilds both levels from committed files inside a session, and an RTL change through
-synthesis keeps the flow's own checks (equivalence, structure, scan) on the netlist that is laid out.
+The RTL of 3b1fb11 changes both levels: the stride table's repeat and range checks are exact at the ends of
+the 46-bit line space, and the throttle clamps a stepped degree to the maximum and then to the minimum, so that
+the minimum wins when it is set above the maximum (bench run ``+test=wrap_clamp`` since 374c286). The change is
+carried into both levels by a new run rather than a functional ECO: an ECO on release 1.0's routed databases
+would change logic behind the stride macros' read data on a database with a few ps of setup margin, outside
+the synthesis, equivalence and scan steps that the flow runs, and B0 would then need its own ECO of the same
+logic on top of its hold and transition ECO. A new run lays out A0 by every stage and B0 by the same scripted
+hold and transition ECO on the new A0.
 
 The stride compare on the cycle-2 path behind the stride macros' read data gained two two-input gates on bit
 45 only. On the first attempt's placed database (ideal clocks, placement parasitics, SS) the stride table's
 write register endpoints kept their margin: ``write_entry`` +96.6 ps at worst and ``write_repeat`` +198.8 ps,
 with the block's worst setup slack +28.6 ps (``make report_place`` on a copy of the build folder).
 
-First attempt: 374c286, stopped in the global route
----------------------------------------------------
+First attempt: route-m, 374c286, stopped in the global route
+------------------------------------------------------------
 
 ``make signoff`` of 374c286 started at 05:04:19 UTC on a clean clone with an empty build folder (a link to an
 empty folder outside the checkout), an empty HOME and the locked limits beside it. Synthesis to hold repair
@@ -47,10 +48,57 @@ M2 at 0.30, M4 and M6 at 0.10           118 after iteration 2, 2 after 8, 0 afte
 More iterations did not help, since the overflow sits on a capacity dip that the layer adjustment counts again
 on top of the strap's own blockage. 0263304 sets M4 and M6 to 0.10 and keeps M2 at 0.35 for pin access.
 
-Second attempt: 0263304
------------------------
+Second attempt: route-n, 0263304
+--------------------------------
 
 ``make signoff`` of 0263304 started at 06:24:36 UTC, on a new clean clone, an empty build folder, an empty
 HOME and the locked limits beside it, with the Makefile's thread counts (14 for placement, the clock tree, hold
 repair, the global-route stage, the detailed route, the post-route stage and the B0 ECO, 4 for the rest).
 ``.ci/run`` of the same commit ran beside it from 06:24:45 (during synthesis and placement).
+
+Its stages, with wall time and peak memory from ``logs/stage_times.txt`` (GNU time, kB read as 1,000 bytes):
+
+=================================  ==============  ============  ===========================================
+stage                              wall time       peak memory   beside it
+=================================  ==============  ============  ===========================================
+synthesis                          57 s            0.4 GB        ``.ci/run``
+floorplan, pdn, scan               1 min 6 s       1.1 GB        ``.ci/run``
+place                              11 min 36 s     1.5 GB        ``.ci/run``
+cts                                6 min 16 s      2.2 GB        ``.ci/run`` (to 06:39)
+stitch                             4 s             0.4 GB        --
+hold, shift_hold                   4 min 18 s      1.9 GB        --
+grt, congestion bands              13 min 8 s      3.5 GB        --
+=================================  ==============  ============  ===========================================
+
+Every database up to ``hold.odb`` is the first attempt's byte for byte (``md5sum``), since the change is read
+only by the global-route stage. The first global route left no overflow after 13 iterations, as the trial had,
+with no clock net's rule taken off; the stage ended with setup +20.8 ps and hold +17.2 ps at SS, hold +6.7 ps
+at FF on the global-route parasitics, and the densest band at 0.62 of M2's nominal tracks (limit 0.75).
+``.ci/run`` of 0263304 passed beside it, in 14 min 42 s.
+
+The detailed route started at 07:02 with 14 threads and at most 30.5 GB. Its passes were far slower than
+route-l's on the earlier netlist (all 9 passes in 66 min, 46,167 markers after the first):
+
+=====  ===========  ========================================================================
+pass   wall time    markers after it
+=====  ===========  ========================================================================
+0      22 min 0 s   45,503
+1      36 min 45 s  15,299
+2      30 min 58 s  15,070 (M2 end-of-line keep-out 4,408, M3 metal spacing 1,271, M2 shorts 982)
+=====  ===========  ========================================================================
+
+PASSES_AT_LANDING
+
+Reading
+-------
+
+The placement is the same at either setting, so the slower detailed route comes from the global route: with
+0.10 held back on M4 and M6 everywhere, the guides put more wire on those layers across the whole block, the
+opposite of the calibration that set 0.15 (route-f's route at 0.10 above M2 took 22 passes and 2 h 20 min;
+``flow/settings.tcl``). The 0.10 setting therefore trades one gcell column of overflow for a route that cannot
+end within a session's make. The congestion that the new netlist's placement put where the bank-0 zone meets
+the central zone (one column on an M5 strap's via stack, y = 17 to 44 um) is to be relieved where it arises,
+at placement or in the power grid's drop to the rails there, so that the global route clears it at the
+calibrated 0.15; that is the next step, judged at the global route before any detailed route. Not tried in
+this record. The flow is set back to 0.15 after this run, so a make of the current RTL stops in the
+global-route stage until then.

@@ -15,7 +15,20 @@ for A0 (`veery_pf`, close-h) and for B0 (`veery_pf_b0`, eco-b0-h), the project's
 build cache whose stamps matched every stage: no single make has rebuilt both levels from synthesis on an
 empty build folder, and release 1.0's B0 is routed again from the guides, clock nets included.
 
-Release 1.1 is not made yet. Since release 1.0, the post-route stage and the B0 ECO route only the nets that
+**No layout holds the RTL on main.** Since release 1.0 the stride table's repeat and range checks use the
+exact difference of two 46-bit lines, so that a step across the top or bottom of the line space is neither a
+repeat nor learnt as a short stride, and the throttle clamps a stepped degree to the maximum and then to the
+minimum, so that the minimum wins when it is set above the maximum (3b1fb11; bench run `+test=wrap_clamp`,
+which fails on the earlier RTL). Release 1.0's levels and every layout that `runs/` records were built from the
+RTL before these mends and carry both defects: they prefetch a wrong line at the ends of the line space and a
+wrong degree when a minimum is set above its maximum (no data is lost and nothing hangs). Both levels are to be
+laid out again from synthesis, B0 by the same scripted ECO on the new A0. rebuild-d, `make signoff` of the
+mended RTL from an empty build folder, has not ended (`runs/rebuild-d.rst`): of 374c286 it stopped in the global
+route on 16 overflow in one gcell column on an M5 strap's via stack, and of 0263304, which holds back 0.10 of
+M4's and M6's tracks in the global route instead of 0.15, its detailed route took about 30 minutes a pass
+(15,070 markers after the third of its passes), so it could not end within the session that started it.
+
+Since release 1.0, the post-route stage and the B0 ECO route only the nets that
 they create or change and keep every other wire, the clock wires among them, and while they route, new wires
 are kept at the clock tree's double spacing by obstructions on the tracks beside the clock wires (see
 Incremental route in the plan). B0's ECO also lays an obstruction one spacing wide along every macro edge
@@ -52,8 +65,8 @@ empty: rebuild-a of 56849d7 and rebuild-b of 0cd2eda stopped in B0's ECO on `_00
 `runs/rebuild-b.rst`); two of d3cba17 and cbe4ec7 were stopped in the session before them
 (`runs/postroute-j.rst`).
 
-The RTL is frozen (commit 41f4f77) with one change since, a register stage in the issue queue's duplicate
-compare. A0 is route-g's placement and tree, routed clean in 9 passes, repaired on its extraction with slew
+The RTL is frozen (commit 41f4f77) with two changes since: a register stage in the issue queue's duplicate
+compare, and the stride and throttle mends of 3b1fb11, which no layout holds yet. Of the layouts, A0 is route-g's placement and tree, routed clean in 9 passes, repaired on its extraction with slew
 held 20% under the limit and detoured nets repaired on their own wire ratio, with the repaired nets routed
 again (postroute-i), and then closed by threshold swaps that keep every wire (close-i). B0 is the ECO on that
 database (slew to 240 ps, hold at 10 ps uncertainty with an 8 ps margin), with its changed nets routed and
@@ -174,6 +187,11 @@ Open, and weaknesses that are known:
   figure; the hold swaps that follow then see it;
 - B0 keeps A0's clock wires; its `core_clk` arrives at most 3.2 ps later at a register pin than A0's
   (eco-b0-o against close-m on signoff-n's extraction, as eco-b0-j against close-j);
+- no layout holds the mended RTL (see above), and `make signoff` of main stops in the global-route stage
+  (16 overflow at the calibrated 0.15 held back on M4 and M6). 0.10 clears the overflow, but rebuild-d's
+  detailed route then took about 30 minutes a pass, against 66 minutes for all 9 passes of route-l on the
+  earlier netlist, so the flow keeps 0.15; the congestion where the bank-0 zone meets the central zone is to
+  be relieved at placement or in the grid before the next make (`runs/rebuild-d.rst`);
 - release 1.1 is not made (see above): no single `make signoff` from an empty build folder has yet ended with
   SIGNOFF PASS at both levels. rebuild-a and rebuild-b stopped in B0's ECO on the marker that the macro-edge
   obstructions now keep away (`runs/rebuild-a.rst`, `runs/rebuild-b.rst`); rebuild-c reached the end of B0's
