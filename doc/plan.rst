@@ -865,6 +865,6 @@ same stamp at once, and one removed the other's new hash file and stopped. A0's 
 the branches, and each stamp writes its new hash to a file named for its shell. rebuild-c reached the end of
 B0's route in 3 h 7 min, and the recipe after it took 23 min in a second make, so one make from empty would
 take about 3 h 30 min on that day's machine; that single make has not been run (``runs/rebuild-c.rst``). The
-RTL of 3b1fb11 has no make from empty that ended: its global route stops on overflow at the calibrated
-adjustments, and with less held back on M4 and M6 its detailed route took about 30 minutes a pass
+RTL of 3b1fb11 has no make from empty that ended: with 0.10 held back on M4 and M6, which its global route
+needs, its detailed route took 2 h 9 min, and such a make is estimated at about 4 h 40 min
 (``runs/rebuild-d.rst``).

@@ -79,26 +79,36 @@ at FF on the global-route parasitics, and the densest band at 0.62 of M2's nomin
 The detailed route started at 07:02 with 14 threads and at most 30.5 GB. Its passes were far slower than
 route-l's on the earlier netlist (all 9 passes in 66 min, 46,167 markers after the first):
 
-=====  ===========  ========================================================================
-pass   wall time    markers after it
-=====  ===========  ========================================================================
-0      22 min 0 s   45,503
-1      36 min 45 s  15,299
-2      30 min 58 s  15,070 (M2 end-of-line keep-out 4,408, M3 metal spacing 1,271, M2 shorts 982)
-=====  ===========  ========================================================================
+======  ===========  ========================================================================
+pass    wall time    markers after it
+======  ===========  ========================================================================
+0       22 min 0 s   45,503
+1       36 min 45 s  15,299
+2       30 min 58 s  15,070 (M2 end-of-line keep-out 4,408, M3 metal spacing 1,271, M2 shorts 982)
+3       16 min 26 s  1,273
+4       4 min 32 s   206
+5       1 min 55 s   43
+6 to 9  13 min 1 s   27, 21, 21, 0
+======  ===========  ========================================================================
 
-PASSES_AT_LANDING
+The route ended clean after 10 passes (route-l: 9) at 09:16, in 2 h 9 min 25 s (GNU time) and at most
+31.3 GB: about twice route-l's 66 minutes. The post-route stage started then. It, A0's close and B0's ECO
+(about 50 minutes on rebuild-c) could not end before the session's landing, and the stop ends the make; a make
+of the same flow inputs on this build folder goes on from the last stage that it saved.
 
 Reading
 -------
 
-The placement is the same at either setting, so the slower detailed route comes from the global route: with
-0.10 held back on M4 and M6 everywhere, the guides put more wire on those layers across the whole block, the
-opposite of the calibration that set 0.15 (route-f's route at 0.10 above M2 took 22 passes and 2 h 20 min;
-``flow/settings.tcl``). The 0.10 setting therefore trades one gcell column of overflow for a route that cannot
-end within a session's make. The congestion that the new netlist's placement put where the bank-0 zone meets
-the central zone (one column on an M5 strap's via stack, y = 17 to 44 um) is to be relieved where it arises,
-at placement or in the power grid's drop to the rails there, so that the global route clears it at the
-calibrated 0.15; that is the next step, judged at the global route before any detailed route. Not tried in
-this record. The flow is set back to 0.15 after this run, so a make of the current RTL stops in the
-global-route stage until then.
+The placement is the same at either setting, so the slower first passes come from the global route: with
+0.10 held back on M4 and M6 everywhere, the guides put more wire on those layers across the whole block (the
+calibration of 0.15 came from route-f, whose route at 0.10 above M2 took 22 passes and 2 h 20 min;
+``flow/settings.tcl``). Here the route still ended clean, in 10 passes and twice route-l's time. With the other
+stages at rebuild-c's times, a make from empty of 0263304 would take about 4 h 40 min (25 min to hold repair,
+13 min global route, 2 h 9 min detailed route, about 30 min post-route, 6 min A0's close, report and GDS,
+about 50 min B0's ECO and 25 min of sign-off), against the plan's 5 h. The flow keeps 0.10.
+
+A trial route of the hold database at 0.15 with the 258 vias of the M5 VSS strap at x = 164.4 um below the
+macro row taken out (a probe, not a grid to build) left 5 overflow after 13 iterations, against 18 with them,
+and 9 after the next round: the strap's via stack is part of the dip, not all of it. Relieving the
+congestion where the bank-0 zone meets the central zone, at placement or in the grid, would let the global
+route clear it at 0.15 and take back route-l's detailed-route time; not tried in this record.

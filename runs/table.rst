@@ -57,7 +57,7 @@ postroute-n  detailed route   -26.8     -133        -4.7      0         7       
 close-n      detailed route   +6.9      0           +1.3      0         7       32,519 um2, 55.7%
 eco-b0-p     detailed route   +11.3     0           +6.9      0         7       32,519 um2, 56.3%
 route-m      global route     n/a       n/a         n/a       16        n/a     32,519 um2, 53.2% (pl)
-route-n      detailed route   +20.8     0           +6.7      0         DRC_N   32,519 um2, 55.5%
+route-n      detailed route   +20.8     0           +6.7      0         0       32,519 um2, 55.5%
 ===========  ===============  ========  ==========  ========  ========  ======  ======================
 
 route-b's DRC figure is the first detailed-route pass; the run had not converged when it was stopped.
@@ -141,5 +141,5 @@ global route: each stage's database at 14 threads is the same as at 4, so it has
 route-m and route-n are rebuild-d (``runs/rebuild-d.rst``), the first layouts of the RTL of 3b1fb11, whose
 placements are the same. route-m (374c286) stopped in the global-route stage on 16 overflow, before any repair,
 so its timing is not given and its area is the placement's. route-n (0263304, 0.10 held back on M4 and M6)
-gives the global-route stage's timing; its detailed route had not ended at the end of its session, and its DRC
-figure is the router's count after its last finished pass.
+gives the global-route stage's timing and its detailed route's markers after 10 passes; its post-route stage had
+not ended at the end of its session.

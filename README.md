@@ -25,8 +25,9 @@ wrong degree when a minimum is set above its maximum (no data is lost and nothin
 laid out again from synthesis, B0 by the same scripted ECO on the new A0. rebuild-d, `make signoff` of the
 mended RTL from an empty build folder, has not ended (`runs/rebuild-d.rst`): of 374c286 it stopped in the global
 route on 16 overflow in one gcell column on an M5 strap's via stack, and of 0263304, which holds back 0.10 of
-M4's and M6's tracks in the global route instead of 0.15, its detailed route took about 30 minutes a pass
-(15,070 markers after the third of its passes), so it could not end within the session that started it.
+M4's and M6's tracks in the global route instead of 0.15, the detailed route ended clean after 10 passes in
+2 h 9 min, twice route-l's time, and the post-route stage was running when the session that started it had to
+land. Its build folder holds every stage up to the detailed route.
 
 Since release 1.0, the post-route stage and the B0 ECO route only the nets that
 they create or change and keep every other wire, the clock wires among them, and while they route, new wires
@@ -187,11 +188,11 @@ Open, and weaknesses that are known:
   figure; the hold swaps that follow then see it;
 - B0 keeps A0's clock wires; its `core_clk` arrives at most 3.2 ps later at a register pin than A0's
   (eco-b0-o against close-m on signoff-n's extraction, as eco-b0-j against close-j);
-- no layout holds the mended RTL (see above), and `make signoff` of main stops in the global-route stage
-  (16 overflow at the calibrated 0.15 held back on M4 and M6). 0.10 clears the overflow, but rebuild-d's
-  detailed route then took about 30 minutes a pass, against 66 minutes for all 9 passes of route-l on the
-  earlier netlist, so the flow keeps 0.15; the congestion where the bank-0 zone meets the central zone is to
-  be relieved at placement or in the grid before the next make (`runs/rebuild-d.rst`);
+- no layout holds the mended RTL (see above). The global route holds back 0.10 of M4 and M6, which rebuild-d's
+  first route needs, and the detailed route then takes twice route-l's time (2 h 9 min against 66 min), so a
+  make from empty is estimated at about 4 h 40 min against the plan's 5 h. Relieving the congestion where the
+  bank-0 zone meets the central zone, at placement or in the grid, would take that time back
+  (`runs/rebuild-d.rst`);
 - release 1.1 is not made (see above): no single `make signoff` from an empty build folder has yet ended with
   SIGNOFF PASS at both levels. rebuild-a and rebuild-b stopped in B0's ECO on the marker that the macro-edge
   obstructions now keep away (`runs/rebuild-a.rst`, `runs/rebuild-b.rst`); rebuild-c reached the end of B0's
