@@ -866,5 +866,5 @@ the branches, and each stamp writes its new hash to a file named for its shell. 
 B0's route in 3 h 7 min, and the recipe after it took 23 min in a second make, so one make from empty would
 take about 3 h 30 min on that day's machine; that single make has not been run (``runs/rebuild-c.rst``). The
 RTL of 3b1fb11 has no make from empty that ended: with 0.10 held back on M4 and M6, which its global route
-needs, its detailed route took 2 h 9 min, and such a make is estimated at about 4 h 40 min
-(``runs/rebuild-d.rst``).
+needs, its detailed route took 2 h 9 min, its post-route stage aborted in the router after a pass cut short by
+DRT-1231, and a make that got past it is estimated at about 4 h 40 min (``runs/rebuild-d.rst``).

@@ -92,9 +92,29 @@ pass    wall time    markers after it
 ======  ===========  ========================================================================
 
 The route ended clean after 10 passes (route-l: 9) at 09:16, in 2 h 9 min 25 s (GNU time) and at most
-31.3 GB: about twice route-l's 66 minutes. The post-route stage started then. It, A0's close and B0's ECO
-(about 50 minutes on rebuild-c) could not end before the session's landing, and the stop ends the make; a make
-of the same flow inputs on this build folder goes on from the last stage that it saved.
+31.3 GB: about twice route-l's 66 minutes.
+
+The post-route stage (postroute-o) then stopped the make at 09:22:20 with signal 6, after 10 min 54 s at
+33.1 GB at most. On the route's extraction it found setup -62.4 ps and hold -5.8 ps at SS and 33 slew
+violations (route-l's database: -26.8 ps before its repair), repaired them (18 cells resized, 137 buffers for
+slew, then the detoured nets one by one), and began its incremental route. The first pass was cut short by
+the router, as the stage allows::
+
+    [ERROR DRT-1231] Pin u_pattern_table.bank_pattern_q\[6\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_issue_queue.filter_line\[1247\]$_DFFE_PP_/SE does not have access point
+    postroute: pass 0 (incremental, cut short by DRT-1231), no count yet
+
+and the next pass aborted inside the router, on a bounds assertion of ``std::vector::operator[]`` in
+``drt::FlexDR::initDR_mergeBoundaryPin`` (called from ``createWorker``, ``optimizationFlow``,
+``searchRepair``)::
+
+    make: *** [Makefile:120: build/flow/postroute.odb] Error 134
+
+Both pins are scan-enable pins of flops that the repair did not touch, like the flop of the DRT-1231 stops
+in ``runs/eco-b0-o.rst``. So the flow of main cannot finish this layout as it stands: the router's failure
+after a pass cut short by DRT-1231, which earlier layouts survived, is now a crash, and its cause (the scan
+enable pins' access after the repair) is not found. The build folder holds every stage up to the detailed
+route; A0's close and B0's ECO did not run.
 
 Reading
 -------
@@ -103,9 +123,10 @@ The placement is the same at either setting, so the slower first passes come fro
 0.10 held back on M4 and M6 everywhere, the guides put more wire on those layers across the whole block (the
 calibration of 0.15 came from route-f, whose route at 0.10 above M2 took 22 passes and 2 h 20 min;
 ``flow/settings.tcl``). Here the route still ended clean, in 10 passes and twice route-l's time. With the other
-stages at rebuild-c's times, a make from empty of 0263304 would take about 4 h 40 min (25 min to hold repair,
-13 min global route, 2 h 9 min detailed route, about 30 min post-route, 6 min A0's close, report and GDS,
-about 50 min B0's ECO and 25 min of sign-off), against the plan's 5 h. The flow keeps 0.10.
+stages at rebuild-c's times, a make from empty of 0263304 that got past the post-route stage would take
+about 4 h 40 min (25 min to hold repair, 13 min global route, 2 h 9 min detailed route, about 30 min
+post-route, 6 min A0's close, report and GDS, about 50 min B0's ECO and 25 min of sign-off), against the
+plan's 5 h. The flow keeps 0.10.
 
 A trial route of the hold database at 0.15 with the 258 vias of the M5 VSS strap at x = 164.4 um below the
 macro row taken out (a probe, not a grid to build) left 5 overflow after 13 iterations, against 18 with them,

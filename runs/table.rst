@@ -141,5 +141,6 @@ global route: each stage's database at 14 threads is the same as at 4, so it has
 route-m and route-n are rebuild-d (``runs/rebuild-d.rst``), the first layouts of the RTL of 3b1fb11, whose
 placements are the same. route-m (374c286) stopped in the global-route stage on 16 overflow, before any repair,
 so its timing is not given and its area is the placement's. route-n (0263304, 0.10 held back on M4 and M6)
-gives the global-route stage's timing and its detailed route's markers after 10 passes; its post-route stage had
-not ended at the end of its session.
+gives the global-route stage's timing and its detailed route's markers after 10 passes; its post-route stage
+(postroute-o) aborted inside the router in its second incremental pass, after a first pass cut short by
+DRT-1231, so it has no row.

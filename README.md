@@ -26,8 +26,8 @@ laid out again from synthesis, B0 by the same scripted ECO on the new A0. rebuil
 mended RTL from an empty build folder, has not ended (`runs/rebuild-d.rst`): of 374c286 it stopped in the global
 route on 16 overflow in one gcell column on an M5 strap's via stack, and of 0263304, which holds back 0.10 of
 M4's and M6's tracks in the global route instead of 0.15, the detailed route ended clean after 10 passes in
-2 h 9 min, twice route-l's time, and the post-route stage was running when the session that started it had to
-land. Its build folder holds every stage up to the detailed route.
+2 h 9 min, twice route-l's time, and then the post-route stage aborted inside the router (signal 6 in
+`initDR_mergeBoundaryPin`) on the pass after one that DRT-1231 cut short, at two scan-enable pins.
 
 Since release 1.0, the post-route stage and the B0 ECO route only the nets that
 they create or change and keep every other wire, the clock wires among them, and while they route, new wires
@@ -190,9 +190,12 @@ Open, and weaknesses that are known:
   (eco-b0-o against close-m on signoff-n's extraction, as eco-b0-j against close-j);
 - no layout holds the mended RTL (see above). The global route holds back 0.10 of M4 and M6, which rebuild-d's
   first route needs, and the detailed route then takes twice route-l's time (2 h 9 min against 66 min), so a
-  make from empty is estimated at about 4 h 40 min against the plan's 5 h. Relieving the congestion where the
-  bank-0 zone meets the central zone, at placement or in the grid, would take that time back
-  (`runs/rebuild-d.rst`);
+  make from empty that got past the post-route stage is estimated at about 4 h 40 min against the plan's 5 h.
+  Relieving the congestion where the bank-0 zone meets the central zone, at placement or in the grid, would
+  take that time back (`runs/rebuild-d.rst`);
+- the post-route stage cannot finish rebuild-d's layout: after an incremental pass that DRT-1231 cuts short
+  (scan-enable pins with no access point, of flops that the repair did not touch), the router's next pass
+  aborts (postroute-o). Earlier layouts went on after such passes; the pins' loss of access is not explained;
 - release 1.1 is not made (see above): no single `make signoff` from an empty build folder has yet ended with
   SIGNOFF PASS at both levels. rebuild-a and rebuild-b stopped in B0's ECO on the marker that the macro-edge
   obstructions now keep away (`runs/rebuild-a.rst`, `runs/rebuild-b.rst`); rebuild-c reached the end of B0's
