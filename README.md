@@ -34,7 +34,8 @@ they create or change and keep every other wire, the clock wires among them, and
 are kept at the clock tree's double spacing by obstructions on the tracks beside the clock wires (see
 Incremental route in the plan). B0's ECO also lays an obstruction one spacing wide along every macro edge
 while it routes, so that no new via lands on the last track beside a macro, where its enclosure breaks the
-spacing to the macro (fc53507; MACRO EDGES in `flow/reroute.tcl`). Where things stand:
+spacing to the macro (fc53507; MACRO EDGES in `flow/reroute.tcl`). The layouts of the RTL before 3b1fb11
+with these scripts:
 
 - A0 (close-m, from synthesis in rebuild-b, the `make signoff` of 0cd2eda from an empty build folder):
   **SIGNOFF PASS** (signoff-m, and again signoff-n with a7f0169's `make signoff` recipe; 29 checks passed,
@@ -60,8 +61,9 @@ spacing to the macro (fc53507; MACRO EDGES in `flow/reroute.tcl`). Where things 
   One make from empty of 70bca8d would take about 3 h 30 min on that day's machine, within the 5 h; it has not
   been run.
 
-Neither level is a release: no single `make signoff` from an empty build folder has ended with SIGNOFF PASS at
-both levels. That run, of 70bca8d or later, started early in a session, is release 1.1. Earlier make runs from
+None of these layouts is a release: no single `make signoff` from an empty build folder has ended with SIGNOFF
+PASS at both levels. That run, of the mended RTL once the flow finishes its layout, started early in a session,
+is release 1.1. Earlier make runs from
 empty: rebuild-a of 56849d7 and rebuild-b of 0cd2eda stopped in B0's ECO on `_005486_` (`runs/rebuild-a.rst`,
 `runs/rebuild-b.rst`); two of d3cba17 and cbe4ec7 were stopped in the session before them
 (`runs/postroute-j.rst`).
