@@ -56,11 +56,11 @@ set min_clock_routing_layer M4
 # of M2's tracks while M5 and M7 carried 12% and 1% of theirs, and the detailed router's first pass found 59,177
 # markers, 19,281 of them M2 end-of-line keep-out and 6,409 M2 shorts; it took 22 passes and 2 h 20 min. Holding
 # back more of M2 and M3 moves wires up: on route-f's netlist 0.35 / 0.25 / 0.15 left no overflow and a densest
-# band of 0.64 on M2, and 0.45 / 0.30 / 0.20 overflowed (3). The horizontal layers above M2 hold back 0.10: each
-# M5 strap's via stack down to the M2 rails already takes M4's tracks in its column every 5.4 um, and the M6
-# strap pairs take M6's. At 0.15 the netlist of release 1.1 ended its first global route with 16 overflow
-# (9 on M4), in one gcell column on the M5 VSS strap at x = 164.4 um, where the bank-0 zone meets the central
-# zone; at 0.10 the route on the same database left none after 13 iterations (rebuild-d).
+# band of 0.64 on M2, and 0.45 / 0.30 / 0.20 overflowed (3). On the netlist of 3b1fb11, 0.15 above M2 left 16
+# overflow (9 on M4) in one gcell column on the via stack of the M5 VSS strap at x = 164.4 um, where the bank-0
+# zone meets the central zone; with M4 and M6 at 0.10 the same database left none after 13 iterations, but the
+# detailed route took 2 h 9 min against route-l's 66 min (rebuild-d). 0.10 there is a stopgap for that one
+# column, to be replaced by relieving it at placement or in the grid.
 set routing_adjustments {M2 0.35 M3 0.25 M4 0.10 M5 0.15 M6 0.10 M7 0.15}
 set routing_iterations 15               ;# congestion iterations of the global route
 # Wire capacitance on the routing layers, as the global-route estimate sees it. Over route-f's signal nets the

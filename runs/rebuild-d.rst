@@ -114,7 +114,8 @@ Both pins are scan-enable pins of flops that the repair did not touch, like the 
 in ``runs/eco-b0-o.rst``. So the flow of main cannot finish this layout as it stands: the router's failure
 after a pass cut short by DRT-1231, which earlier layouts survived, is now a crash, and its cause (the scan
 enable pins' access after the repair) is not found. The build folder holds every stage up to the detailed
-route; A0's close and B0's ECO did not run.
+route (its ``route.odb`` can be read by the post-route script directly; the comment of ``flow/settings.tcl`` was
+reworded after this run, so make's stamps no longer match it); A0's close and B0's ECO did not run.
 
 Reading
 -------
