@@ -114,10 +114,22 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 route: $(BUILD)/route.odb
 
 # Repair on the extracted parasitics of the routed database and a route from the guides; no fill yet.
+# A route cut short by DRT-1231 ends the stage's process with status 3, after writing STAGE_retry.odb (PIN
+# ACCESS STOPS in flow/reroute.tcl); flow/route_retry.tcl then routes it in a process of its own, at most four
+# times. Arguments: the build folder, the stage, and the environment of its process.
+define route_retries
+	rc=0; $(3) NUM_THREADS=$(ROUTE_THREADS) $(call timed,$(1),$(2)) $(OPENROAD) flow/$(2).tcl -log $(1)/logs/$(2).log || rc=$$?; \
+	round=0; while [ $$rc = 3 ] && [ $$round -lt 4 ]; do round=$$((round + 1)); rc=0; \
+	    $(3) RETRY_STAGE=$(2) NUM_THREADS=$(ROUTE_THREADS) $(call timed,$(1),$(2)_retry) \
+	    $(OPENROAD) flow/route_retry.tcl -log $(1)/logs/$(2)_retry$$round.log || rc=$$?; done; \
+	if [ $$rc = 3 ]; then echo "$(2): still cut short by DRT-1231 after $$round routes in processes of their own"; fi; \
+	exit $$rc
+endef
+
 $(BUILD)/postroute.inputs: $(BUILD)/route.odb FORCE
-	$(call stamp,$< $(BUILD)/route.spef flow/postroute.tcl flow/reroute.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES),ROUTE_END_ITER=$(ROUTE_END_ITER) SKIP_DETAILED_ROUTE=$(SKIP_DETAILED_ROUTE))
+	$(call stamp,$< $(BUILD)/route.spef flow/postroute.tcl flow/reroute.tcl flow/route_retry.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(SDC_FILES),ROUTE_END_ITER=$(ROUTE_END_ITER) SKIP_DETAILED_ROUTE=$(SKIP_DETAILED_ROUTE))
 $(BUILD)/postroute.odb: $(BUILD)/postroute.inputs
-	NUM_THREADS=$(ROUTE_THREADS) $(call timed,$(BUILD),postroute) $(OPENROAD) flow/postroute.tcl -log $(BUILD)/logs/postroute.log
+	$(call route_retries,$(BUILD),postroute,)
 postroute: $(BUILD)/postroute.odb
 
 # Threshold swaps on the routed database's own extraction for the last misses, then fill and the final views.
@@ -209,10 +221,9 @@ $(B0_SDC)/veery_pf_func.sdc: eco/b0_sdc.patch $(SDC_FILES)
 # the stamp hashes those two and not the SPEF: a rerun of A0's report alone does not route B0 again.
 $(B0_BUILD)/eco_b0.inputs: $(BUILD)/final.odb $(BUILD)/reports/final_summary.txt $(B0_SDC)/veery_pf_func.sdc FORCE
 	@mkdir -p $(B0_BUILD)/reports $(B0_BUILD)/logs
-	$(call stamp,$< flow/report_final.tcl flow/eco_b0.tcl flow/reroute.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(B0_SDC)/*.sdc,ROUTE_END_ITER=$(ROUTE_END_ITER) SKIP_DETAILED_ROUTE=$(SKIP_DETAILED_ROUTE))
+	$(call stamp,$< flow/report_final.tcl flow/eco_b0.tcl flow/reroute.tcl flow/route_retry.tcl flow/common.tcl flow/settings.tcl flow/platform.tcl $(B0_SDC)/*.sdc,ROUTE_END_ITER=$(ROUTE_END_ITER) SKIP_DETAILED_ROUTE=$(SKIP_DETAILED_ROUTE))
 $(B0_BUILD)/eco_b0.odb: $(B0_BUILD)/eco_b0.inputs
-	BUILD=$(B0_BUILD) A0_BUILD=$(BUILD) SDC_DIR=$(B0_SDC) NUM_THREADS=$(ROUTE_THREADS) \
-	    $(call timed,$(B0_BUILD),eco_b0) $(OPENROAD) flow/eco_b0.tcl -log $(B0_BUILD)/logs/eco_b0.log
+	$(call route_retries,$(B0_BUILD),eco_b0,BUILD=$(B0_BUILD) A0_BUILD=$(BUILD) SDC_DIR=$(B0_SDC))
 
 # B0's last misses are closed as A0's are, with its clock tree and registers kept.
 $(B0_BUILD)/close.inputs: $(B0_BUILD)/eco_b0.odb FORCE

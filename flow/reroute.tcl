@@ -880,7 +880,6 @@ proc route_changed_nets {stage routed} {
     if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
         set limit $::env(ROUTE_END_ITER)
     }
-    set ::pin_access_stops 0
     set pass [route_passes $stage 0 $limit [dr_schedule]]
     drt::step_end
 
@@ -888,14 +887,11 @@ proc route_changed_nets {stage routed} {
     if {$::dr_last_markers < 0} {
         error "$stage: no pass of the route ended, so its markers are unknown"
     }
-    if {$::dr_last_cut} {
-        error "$stage: the last pass of the route was cut short by DRT-1231, so its count of $::dr_last_markers markers does not judge the route"
-    }
     if {$::dr_last_markers > 0 && ![file exists $report]} {
         error "$stage: $::dr_last_markers markers after the last pass but no $report"
     }
     set marks [routed_markers $report $routed]
-    puts "$stage: [count_markers $report] DRC markers after $pass passes ($::pin_access_stops cut short by DRT-1231), [llength $marks] of them on nets that this stage routed"
+    puts "$stage: [count_markers $report] DRC markers after $pass passes, [llength $marks] of them on nets that this stage routed"
     if {[llength $marks]} {
         # The database as the schedule left it, for diagnosis; it still holds the route's obstructions.
         write_db $::build/${stage}_unclean.odb
@@ -946,7 +942,6 @@ proc route_passes {stage pass limit schedule} {
     set drc $::dr_drc
     set markers -1
     set ::dr_last_markers -1
-    set ::dr_last_cut 0
     set checked 0
     foreach phase_name {incremental repair} phase $schedule {
         set best -1
@@ -959,34 +954,35 @@ proc route_passes {stage pass limit schedule} {
             if {$pass == $limit} break
             # A pass stops with DRT-1231 when a tile holds a pin of a net that it routes but none of the pin's
             # access points (postroute-j, pass 2, tile offset -5: u_region_table.entry_tag[1763]$_DFF_P_/D).
-            # The route then goes on with the next pass, whose tiles have other edges, and the markers that
-            # it counts judge the result as for any pass. Any other error stops the stage.
-            # When the first pass of a session is cut short, the router has no count yet (DRT-0002 on
-            # eco-b0-n's database read back in a process of its own, rebuild-b); the pass then counts as run,
-            # with no markers to judge, and the next pass follows.
+            # The router's session is not used again after such a pass: on postroute-o the pass after one cut
+            # short at two scan-enable pins aborted the process (signal 6 in the router's boundary-pin merge).
+            # The pass's own log names the pins; route_incremental then removes their nets' wires and ends
+            # the stage's process, and a process of its own routes again (flow/route_retry.tcl). Any other
+            # error stops the stage.
             set kind [expr {[lindex $arguments 7] == $drc ? "repair" : "incremental"}]
-            set cut 0
-            if {[catch {drt::step_dr {*}$arguments} message options]} {
+            utl::teeStringBegin
+            set failed [catch {drt::step_dr {*}$arguments} message options]
+            set log [utl::teeStringEnd]
+            if {$failed} {
                 if {![string match *DRT-1231* $message]} {
                     return -options $options $message
                 }
-                incr ::pin_access_stops
-                set kind "$kind, cut short by DRT-1231"
-                set cut 1
+                set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point$} $log]
+                set pins [lmap {- pin} $pins {set pin}]
+                if {![llength $pins]} {
+                    error "$stage: pass $pass stopped with DRT-1231, but its log names no pin"
+                }
+                puts "$stage: pass $pass ($kind) cut short by DRT-1231 at [llength $pins] pins: [join $pins {, }]"
+                return -code error -errorcode [list PIN_ACCESS $pins] \
+                    "$stage: pass $pass cut short by DRT-1231 at [llength $pins] pins"
             }
             incr pass
             incr run
-            if {!$cut && $kind eq "incremental"} { set checked 1 }
-            if {$cut && $::dr_last_markers < 0} {
-                puts "$stage: pass [expr {$pass - 1}] ($kind), no count yet"
-                continue
-            }
+            if {$kind eq "incremental"} { set checked 1 }
             set markers [drt::detailed_route_num_drvs]
             set ::dr_last_markers $markers
-            set ::dr_last_cut $cut
             puts "$stage: pass [expr {$pass - 1}] ($kind), $markers markers"
-            # A pass cut short did not check all its tiles, so its count of 0 does not end the route.
-            if {$markers == 0 && !$cut} break
+            if {$markers == 0} break
             if {$best < 0 || $markers < $best} {
                 set best $markers
                 set stalled 0
@@ -994,7 +990,7 @@ proc route_passes {stage pass limit schedule} {
                 break
             }
         }
-        if {($markers == 0 && !$::dr_last_cut) || $pass == $limit} break
+        if {$markers == 0 || $pass == $limit} break
     }
     return $pass
 }
@@ -1067,6 +1063,43 @@ proc restore_clock_guides {saved} {
     }
 }
 
+# PIN ACCESS STOPS
+# A pass cut short by DRT-1231 ends the router's session in this process (see route_passes). The router has
+# written nothing back by then, so the database holds the wires as they were before the route. The wires of
+# the named pins' nets are removed, so that the next route gives those pins new access and routes them with
+# the changed nets, and the database is written as ${stage}_retry.odb with the route's settings. The process
+# then ends with status 3, and make runs flow/route_retry.tcl on it, which routes in a process of its own.
+proc retry_route {stage pins macro_edges} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name $pins {
+        set term [$block findITerm $name]
+        if {$term eq "NULL"} { set term [$block findITerm [string map {\\ {}} $name]] }
+        if {$term eq "NULL"} {
+            error "$stage: DRT-1231 names pin $name, which the database does not hold"
+        }
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            error "$stage: DRT-1231 names pin $name, which is on no signal net"
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            error "$stage: DRT-1231 names pin $name, on clock net [$net getName], whose wires the route keeps"
+        }
+        if {[$net getName] ni $nets} { lappend nets [$net getName] }
+    }
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "$stage: wires of net $name removed for the next route"
+    }
+    set file [open $::build/${stage}_retry.tcl w]
+    puts $file [list set retry_macro_edges $macro_edges]
+    close $file
+    write_db $::build/${stage}_retry.odb
+    puts "$stage: [llength $nets] nets to route again with the changed nets; ${stage}_retry.odb written, the stage ends with status 3"
+    exit 3
+}
+
 # The changed nets, with every other wire kept; macro_edges lays the strips of MACRO EDGES for the route.
 proc route_incremental {stage {macro_edges 0}} {
     check_clock_nets
@@ -1087,7 +1120,10 @@ proc route_incremental {stage {macro_edges 0}} {
     set obstructions [llength [[ord::get_db_block] getObstructions]]
     set rules [lift_clock_rules]
     set guards [guard_clock_tracks [concat [lmap entry $rules {lindex $entry 0}] [clock_port_nets]] $macro_edges]
-    route_changed_nets $stage $routed
+    set failed [catch {route_changed_nets $stage $routed} message options]
+    if {$failed && [lindex [dict get $options -errorcode] 0] ne "PIN_ACCESS"} {
+        return -options $options $message
+    }
     remove_guards $guards
     if {[llength [[ord::get_db_block] getObstructions]] != $obstructions} {
         error "$stage: [llength [[ord::get_db_block] getObstructions]] obstructions after the route, $obstructions before"
@@ -1098,6 +1134,9 @@ proc route_incremental {stage {macro_edges 0}} {
     }
     restore_clock_guides $guides
     restore_clock_wires $kept
+    if {$failed} {
+        retry_route $stage [lindex [dict get $options -errorcode] 1] $macro_edges
+    }
     set left [llength [unrouted_nets]]
     if {$left && ![skip_detailed_route $stage]} {
         error "$stage: $left nets have no wires after detailed route"
