@@ -772,12 +772,17 @@ clock wires that A0's route also leaves, and none on a net that it routed. A0's 
 without them: its route has never left a marker on a net that it routed, and they would change the signed-off
 A0 database with nothing to remove.
 
-A pass that the router cuts short with DRT-1231 (a pin whose access points lie outside a tile) is logged and
-the route goes on with the next pass. When it is a session's first pass the router has no marker count yet,
-so that pass counts as run with none. A repair pass counts markers only in the tiles that hold them, so the
-repair phase starts only after an incremental pass that ran to its end; a count from a pass cut short does
-not end the route, a route whose last pass was cut short or in which no pass ended stops the stage, and
-``scripts/route_passes_check.tcl`` (``make ci``) runs these rules against a stand-in router.
+A pass that the router cuts short with DRT-1231 (a pin with no access point in a tile that routes its net)
+ends the router's session: the router does not write back a pass cut short, and on postroute-o the pass that
+followed one aborted the process inside the router (``runs/rebuild-d.rst``). The pass's log names the pins;
+their nets' wires are removed, the database is written as ``STAGE_retry.odb``, and the stage's process ends
+with status 3. make then routes that database in a process of its own (``flow/route_retry.tcl``) with the same
+schedule, which gives the pins new access and routes their nets with the changed nets; it does so at most four
+times. postroute-p, route-n's database with these rules, was cut short at the two scan-enable pins of
+postroute-o and went on in its second process with no cut (``runs/rebuild-e.rst``). A repair pass counts
+markers only in the tiles that hold them, so the repair phase starts only after an incremental pass that ran to
+its end, a route in which no pass ended stops the stage, and ``scripts/route_passes_check.tcl`` (``make ci``)
+runs these rules against a stand-in router.
 
 The router's own schedule cannot be used on a routed database. Read back, the database gives it markers that
 its own route did not have, and from its fourth pass on it rips up every routed net that a marker touches,

@@ -1,0 +1,94 @@
+rebuild-e: the post-route stage after a pass cut short by DRT-1231, and make signoff of release 1.1
+==================================================================================================
+
+rebuild-d's post-route stage (postroute-o, ``runs/rebuild-d.rst``) aborted inside the router on the pass
+after one that DRT-1231 cut short at two scan-enable pins. 6e01ac0 changes the incremental route's rule for
+such a pass: the router's session is not used again. The pass's log is captured (the logger's tee), the pins
+it names give the nets whose wires are removed, the database is written as ``STAGE_retry.odb`` and the stage's
+process ends with status 3; make then routes that database in a process of its own (``flow/route_retry.tcl``),
+at most four times, for the post-route stage and B0's ECO alike (PIN ACCESS STOPS in ``flow/reroute.tcl``).
+2381812 brings ``scripts/route_passes_check.tcl`` to the new rule; against the ``flow/reroute.tcl`` before
+6e01ac0 it fails on its three cut cases.
+
+Trial: postroute-p, route-n's database with 6e01ac0
+---------------------------------------------------
+
+``make postroute`` of 6e01ac0 on a copy of rebuild-d's build folder (route-n's ``route.odb`` and
+``route.spef``; ``flow/settings.tcl`` as of 0263304, so that make's stamps matched every stage before the
+post-route stage, which alone ran), 14 threads, from 14:52 UTC beside the start of rebuild-e.
+
+The first process repeated postroute-o up to its route: setup -62.4 ps and hold -5.8 ps at SS with 33 slew
+violations before repair; after it setup +0.5 ps, hold +7.2 ps at SS and +3.7 ps at FF (estimated for the
+changed nets); 162 cells added and 21 resized, 384 nets changed. Its first pass was cut short at the same two
+pins, and the stage ended as the new rule says::
+
+    postroute: pass 0 (incremental) cut short by DRT-1231 at 2 pins: u_pattern_table.bank_pattern_q\[6\]$_DFF_P_/SE, u_issue_queue.filter_line\[1247\]$_DFFE_PP_/SE
+    postroute: wires of net net14985 removed for the next route
+    postroute: wires of net net15036 removed for the next route
+    postroute: 2 nets to route again with the changed nets; postroute_retry.odb written, the stage ends with status 3
+
+(7 min 43 s, 33.2 GB at most). The second process read ``postroute_retry.odb`` and routed its 386 nets
+without wires with no cut::
+
+    pass 0 to 9 (incremental): 9,860, 1,970, 1,578, 1,083, 869, 710, 748, 699, 713, 717 markers
+    pass 10 to 12 (repair): 87, 41, 41 markers
+
+It was stopped at 15:30, 31 min 30 s in, when rebuild-e's detailed route started, since the two would not fit
+in the machine's memory together; its route had not ended. The trial shows that the stop and the second
+process work on the database that crashed postroute-o, and that the second process's first pass reaches every
+tile; how its route ends is rebuild-e's post-route stage to show.
+
+make signoff of 6e01ac0 from an empty build folder
+--------------------------------------------------
+
+``make signoff`` of 6e01ac0 started at 14:52:40 UTC on a clean clone with an empty build folder (a link to an
+empty folder outside the checkout), an empty HOME and the locked limits beside it, with the Makefile's thread
+counts (14 for placement, the clock tree, hold repair, the global-route stage, the detailed route, the
+post-route stage and the B0 ECO, 4 for the rest). postroute-p ran beside its first 38 minutes.
+
+Its stages, with wall time and peak memory from ``logs/stage_times.txt`` (GNU time, kB read as 1,000 bytes):
+
+=================================  ==============  ============  ===========================================
+stage                              wall time       peak memory   beside it
+=================================  ==============  ============  ===========================================
+synthesis                          41 s            0.4 GB        postroute-p
+floorplan, pdn, scan               1 min 1 s       1.1 GB        postroute-p
+place                              11 min 46 s     1.5 GB        postroute-p
+cts                                7 min 21 s      2.2 GB        postroute-p
+stitch                             4 s             0.4 GB        postroute-p
+hold, shift_hold                   4 min 24 s      1.9 GB        postroute-p
+grt, congestion bands              12 min 17 s     3.5 GB        postroute-p (to 15:30)
+route (route-o)                    1 h 47 min 51 s 31.4 GB       --
+postroute, first process           8 min 55 s      33.3 GB       --
+postroute, second process          29 min 4 s      37.5 GB       --
+A0 extraction, close (close-o)     3 min 3 s       3.8 GB        --
+A0 GDS, report_final               2 min 58 s      3.1 GB        --
+B0 ECO, first process              24 min 4 s      36.9 GB       --
+=================================  ==============  ============  ===========================================
+
+Synthesis gave 64,540 cells (release 1.0: 64,629). The global-route stage repeated route-n's: no overflow
+after its first route, setup +20.8 ps and hold +17.2 ps at SS, hold +6.7 ps at FF, densest band 0.62 of M2's
+nominal tracks (limit 0.75). The detailed route (route-o) repeated route-n's passes and markers (45,503,
+15,299, 15,070, 1,273, 206, 43, 27, 21, 21, 0) and ended clean after 10 passes, 21 min 34 s faster than route-n on the same passes.
+
+The post-route stage (postroute-q) repeated postroute-p: the first pass of its first process was cut short at
+the same two scan-enable pins, the stage ended with status 3, and its second process routed the 386 nets in
+18 passes, the first 13 as postroute-p's, then 19, 19, 19, 19, 19 markers::
+
+    postroute: 19 DRC markers after 18 passes, 0 of them on nets that this stage routed
+
+The 19 markers are 15 ``Lef58EolKeepOut`` and 4 ``Lef58SpacingEndOfLine`` between neighbour-track
+obstructions and clock wires, or between two kept clock wires, all on nets that the stage did not route; the
+stage allows them, since the obstructions are removed after the route and the kept wires are the detailed
+route's (NEIGHBOUR TRACKS in ``flow/reroute.tcl``). The close stage (close-o) then made 17 setup swaps and
+ended with setup +3.8 ps and hold +7.2 ps at SS, hold +3.4 ps at FF and no slew violation on the flow's own
+extraction; A0 has 68,041 cells (taps and fill aside), 1,623 hold buffers and 1.0% SLVT, at 55.7% utilization.
+
+B0's ECO (eco-b0-q) on close-o touched 1,043 of 73,282 instances (1.42%: 1,010 added, 33 resized) and changed
+1,969 nets. Its route's third pass was cut short::
+
+    eco_b0: pass 2 (incremental) cut short by DRT-1231 at 1 pins: u_ahb_regs.cfg_word\[38\]$_DFF_P_/D
+    eco_b0: wires of net u_ahb_regs.spatial_init\[4\] removed for the next route
+    eco_b0: 1 nets to route again with the changed nets; eco_b0_retry.odb written, the stage ends with status 3
+
+and its second process routed the 2,006 nets again from 18:26.
