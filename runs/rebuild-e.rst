@@ -1,5 +1,5 @@
 rebuild-e: the post-route stage after a pass cut short by DRT-1231, and make signoff of release 1.1
-==================================================================================================
+===================================================================================================
 
 rebuild-d's post-route stage (postroute-o, ``runs/rebuild-d.rst``) aborted inside the router on the pass
 after one that DRT-1231 cut short at two scan-enable pins. 6e01ac0 changes the incremental route's rule for
