@@ -48,23 +48,23 @@ post-route stage and the B0 ECO, 4 for the rest). postroute-p ran beside its fir
 
 Its stages, with wall time and peak memory from ``logs/stage_times.txt`` (GNU time, kB read as 1,000 bytes):
 
-=================================  ==============  ============  ===========================================
-stage                              wall time       peak memory   beside it
-=================================  ==============  ============  ===========================================
-synthesis                          41 s            0.4 GB        postroute-p
-floorplan, pdn, scan               1 min 1 s       1.1 GB        postroute-p
-place                              11 min 46 s     1.5 GB        postroute-p
-cts                                7 min 21 s      2.2 GB        postroute-p
-stitch                             4 s             0.4 GB        postroute-p
-hold, shift_hold                   4 min 24 s      1.9 GB        postroute-p
-grt, congestion bands              12 min 17 s     3.5 GB        postroute-p (to 15:30)
-route (route-o)                    1 h 47 min 51 s 31.4 GB       --
-postroute, first process           8 min 55 s      33.3 GB       --
-postroute, second process          29 min 4 s      37.5 GB       --
-A0 extraction, close (close-o)     3 min 3 s       3.8 GB        --
-A0 GDS, report_final               2 min 58 s      3.1 GB        --
-B0 ECO, first process              24 min 4 s      36.9 GB       --
-=================================  ==============  ============  ===========================================
+=================================  ================  ============  ===========================================
+stage                              wall time         peak memory   beside it
+=================================  ================  ============  ===========================================
+synthesis                          41 s              0.4 GB        postroute-p
+floorplan, pdn, scan               1 min 1 s         1.1 GB        postroute-p
+place                              11 min 46 s       1.5 GB        postroute-p
+cts                                7 min 21 s        2.2 GB        postroute-p
+stitch                             4 s               0.4 GB        postroute-p
+hold, shift_hold                   4 min 24 s        1.9 GB        postroute-p
+grt, congestion bands              12 min 17 s       3.5 GB        postroute-p (to 15:30)
+route (route-o)                    1 h 47 min 51 s   31.4 GB       --
+postroute, first process           8 min 55 s        33.3 GB       --
+postroute, second process          29 min 4 s        37.5 GB       --
+A0 extraction, close (close-o)     3 min 3 s         3.8 GB        --
+A0 GDS, report_final               2 min 58 s        3.1 GB        --
+B0 ECO, first process              24 min 4 s        36.9 GB       --
+=================================  ================  ============  ===========================================
 
 Synthesis gave 64,540 cells (release 1.0: 64,629). The global-route stage repeated route-n's: no overflow
 after its first route, setup +20.8 ps and hold +17.2 ps at SS, hold +6.7 ps at FF, densest band 0.62 of M2's
