@@ -868,8 +868,9 @@ route-k, with the same passes, 1 h 42 min on a slower day, and route-l 1 h 6 min
 the flow's stamps: in rebuild-c, a make of A0's GDS in one branch and of B0's close in the other checked the
 same stamp at once, and one removed the other's new hash file and stopped. A0's GDS is therefore built before
 the branches, and each stamp writes its new hash to a file named for its shell. rebuild-c reached the end of
-B0's route in 3 h 7 min, and the recipe after it took 23 min in a second make, so one make from empty would
-take about 3 h 30 min on that day's machine; that single make has not been run (``runs/rebuild-c.rst``). The
-RTL of 3b1fb11 has no make from empty that ended: with 0.10 held back on M4 and M6, which its global route
-needs, its detailed route took 2 h 9 min, its post-route stage aborted in the router after a pass cut short by
-DRT-1231, and a make that got past it is estimated at about 4 h 40 min (``runs/rebuild-d.rst``).
+B0's route in 3 h 7 min, and the recipe after it took 23 min in a second make (``runs/rebuild-c.rst``).
+The netlist of 3b1fb11 needs 0.10 held back on M4 and M6 in the global route (``runs/rebuild-d.rst``), and
+its detailed route then takes 1 h 48 min (route-o). rebuild-e, one ``make signoff`` of 6e01ac0 from an empty
+build folder, was still routing B0's ECO after 5 h 18 min, so a make from empty does not fit the 5 h now:
+besides that route, the post-route stage and B0's ECO were each cut short once by DRT-1231 and routed again in
+a process of their own (``runs/rebuild-e.rst``).

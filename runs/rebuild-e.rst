@@ -92,3 +92,42 @@ B0's ECO (eco-b0-q) on close-o touched 1,043 of 73,282 instances (1.42%: 1,010 a
     eco_b0: 1 nets to route again with the changed nets; eco_b0_retry.odb written, the stage ends with status 3
 
 and its second process routed the 2,006 nets again from 18:26.
+
+The second process started at 18:26:21 and reported its first pass between 18:37 and 18:46; the first process
+had run its route for about 19 min 30 s (passes 0 and 1 and the pass cut short). The passes went::
+
+    pass 0 to 9 (incremental): 26,384, then 3,828, 2,635, 2,028, 1,747 at pass 5, ...
+    pass 10 to 21 (repair): 593, 264, 145, 109, 104, 92, ..., 41, 40, 37, 37
+
+(the passes left out are in the make's log, not kept). At 20:11 UTC, 5 h 18 min after the make's start, the second
+process was still routing, and the session's landing window closed: the make was stopped with it, so it
+ended neither B0's ECO nor its recipe, and judged neither level. eco-b0-o, B0's ECO on the RTL before
+3b1fb11, took 30 passes to its 7 markers.
+
+A0's sign-off run outside make: signoff-p
+-----------------------------------------
+
+While B0's ECO routed, a whole ``signoff run signoff/veery_pf.toml -D flow=flow`` of close-o ran in a clean
+clone of ccee454 (the scripts of 6e01ac0; later commits change no file that a build step reads) whose build
+folder is a link to rebuild-e's, from 19:49 UTC, with the lock compared:
+
+    SIGNOFF PASS veery_pf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 20 min 56 s at most 9.0 GB (GNU time), with bench, coverage, mutants, equivalence, gate-level simulation,
+LVS, DRC, routing, slack, clocks, IR drop and record among the checks passed. Its figures: setup +3.8 ps and
+hold +2.8 ps at worst, power 85.07 mW at TT, 64,524 synthesized cells (its own synthesis), cell area 10,048
+um2, wire length 844,710 um; port skew at SS 36.4 ps on ``core_clk`` (at most 58.8). The record check passed
+against release 1.0's figures in ``runs/signoff.csv``, which stay as they are. Excerpts are in
+``runs/signoff-p-a0-excerpts.txt``.
+
+A0's own scripts (``make own_checks``), which make runs after A0's sign-off run, were not run on close-o.
+
+Reading
+-------
+
+The rule for DRT-1231 works: both stops of rebuild-e ended their stage's process cleanly, and the second
+process routed on with no cut, where postroute-o had aborted. Its cost is a route of every changed net from
+its first pass again: 29 min for A0's post-route stage, and for B0's ECO over 1 h 20 min, not ended. With route-o's 1 h 48 min (0.10 held back on M4 and M6,
+``runs/rebuild-d.rst``), a make from empty of the mended RTL no longer fits the plan's 5 h. The next steps are
+a placement or grid that clears the congested column at 0.15, and a make on this build folder (its stamps
+match every stage before B0's ECO) to finish B0 and judge both levels by ``make signoff``.

@@ -58,6 +58,9 @@ close-n      detailed route   +6.9      0           +1.3      0         7       
 eco-b0-p     detailed route   +11.3     0           +6.9      0         7       32,519 um2, 56.3%
 route-m      global route     n/a       n/a         n/a       16        n/a     32,519 um2, 53.2% (pl)
 route-n      detailed route   +20.8     0           +6.7      0         0       32,519 um2, 55.5%
+route-o      detailed route   +20.8     0           +6.7      0         0       32,519 um2, 55.5%
+postroute-q  detailed route   -62.4     -65         -5.8      0         19      32,519 um2, 55.7%
+close-o      detailed route   +3.8      0           +3.4      0         19      32,519 um2, 55.7%
 ===========  ===============  ========  ==========  ========  ========  ======  ======================
 
 route-b's DRC figure is the first detailed-route pass; the run had not converged when it was stopped.
@@ -144,3 +147,11 @@ so its timing is not given and its area is the placement's. route-n (0263304, 0.
 gives the global-route stage's timing and its detailed route's markers after 10 passes; its post-route stage
 (postroute-o) aborted inside the router in its second incremental pass, after a first pass cut short by
 DRT-1231, so it has no row.
+
+route-o, postroute-q and close-o are rebuild-e, one ``make signoff`` of 6e01ac0 from an empty build folder
+(``runs/rebuild-e.rst``), the first layout of the RTL of 3b1fb11 past the detailed route. route-o repeats
+route-n's passes and markers, with route-n's global-route timing. postroute-q's timing is its extraction before
+repair (as for the other post-route rows) and its DRC figure the router's 19 markers after its second process's
+18 passes, none on a routed net. close-o's timing is the flow's extraction after its swaps. B0's ECO on it
+(eco-b0-q) was still routing when the session's landing window closed, and has no row; nor has postroute-p,
+the trial of 6e01ac0's post-route stage on route-n's database, which was stopped in its route.
