@@ -1,5 +1,5 @@
-rebuild-e: the post-route stage after a pass cut short by DRT-1231, and make signoff of release 1.1
-===================================================================================================
+rebuild-e: the post-route stage after a pass cut short by DRT-1231, and make signoff of 6e01ac0
+===============================================================================================
 
 rebuild-d's post-route stage (postroute-o, ``runs/rebuild-d.rst``) aborted inside the router on the pass
 after one that DRT-1231 cut short at two scan-enable pins. 6e01ac0 changes the incremental route's rule for
@@ -99,9 +99,10 @@ had run its route for about 19 min 30 s (passes 0 and 1 and the pass cut short).
     pass 0 to 9 (incremental): 26,384, then 3,828, 2,635, 2,028, 1,747 at pass 5, ...
     pass 10 to 21 (repair): 593, 264, 145, 109, 104, 92, ..., 41, 40, 37, 37
 
-(the passes left out are in the make's log, not kept). At 20:11 UTC, 5 h 18 min after the make's start, the second
-process was still routing, and the session's landing window closed: the make was stopped with it, so it
-ended neither B0's ECO nor its recipe, and judged neither level. eco-b0-o, B0's ECO on the RTL before
+(the passes left out are in the make's log, not kept). At 19:51 UTC, 4 h 59 min after the make's start and
+1 h 25 min into the second process, in its pass 22, the kernel's out-of-memory killer ended that process
+(35.2 GB resident; GNU time: signal 9 after 5,222 s), two minutes after signoff-p (below) had started beside
+it. make stopped with status 137, so it ended neither B0's ECO nor its recipe, and judged neither level. eco-b0-o, B0's ECO on the RTL before
 3b1fb11, took 30 passes to its 7 markers.
 
 A0's sign-off run outside make: signoff-p
@@ -109,7 +110,8 @@ A0's sign-off run outside make: signoff-p
 
 While B0's ECO routed, a whole ``signoff run signoff/veery_pf.toml -D flow=flow`` of close-o ran in a clean
 clone of ccee454 (the scripts of 6e01ac0; later commits change no file that a build step reads) whose build
-folder is a link to rebuild-e's, from 19:49 UTC, with the lock compared:
+folder is a link to rebuild-e's, from 19:49 UTC, with the lock compared. Its 9 GB and the route's 35 GB did
+not fit in the machine's 47 GB together (see above), and the run went on alone:
 
     SIGNOFF PASS veery_pf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
@@ -127,7 +129,8 @@ Reading
 
 The rule for DRT-1231 works: both stops of rebuild-e ended their stage's process cleanly, and the second
 process routed on with no cut, where postroute-o had aborted. Its cost is a route of every changed net from
-its first pass again: 29 min for A0's post-route stage, and for B0's ECO over 1 h 20 min, not ended. With route-o's 1 h 48 min (0.10 held back on M4 and M6,
+its first pass again: 29 min for A0's post-route stage, and for B0's ECO over 1 h 25 min (22 passes, 37
+markers at the last) before it was killed. With route-o's 1 h 48 min (0.10 held back on M4 and M6,
 ``runs/rebuild-d.rst``), a make from empty of the mended RTL no longer fits the plan's 5 h. The next steps are
 a placement or grid that clears the congested column at 0.15, and a make on this build folder (its stamps
 match every stage before B0's ECO) to finish B0 and judge both levels by ``make signoff``.
