@@ -44,6 +44,100 @@ proc undo_misfits {cells_before} {
     return $reverted
 }
 
+# NEW PINS UNDER CLOCK WIRES
+# The route keeps every clock wire of A0 and rips no clock net up (CLOCK WIRES and INCREMENTAL DETAILED ROUTE
+# in flow/reroute.tcl), but the router chooses a pin's access points from the cells alone. An access via can
+# then land on the track of a kept clock wire that runs across a new cell, and the short stays (eco-b0-q in
+# runs/rebuild-e.rst). Each added cell with a signal pin under a clock net's M2 wire or V1 via is therefore
+# placed again, with placement blockages over its row's stretch under each such shape, for at most a few
+# rounds. Cells of A0 do not move: a resized cell with a pin under a clock wire is only counted.
+
+# Clock nets' M2 and V1 shapes, in buckets of 2 um: {net x1 y1 x2 y2}.
+proc clock_m2_shapes {} {
+    set index {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        foreach shape [wire_shapes [$net getWire]] {
+            lassign $shape layer x1 y1 x2 y2
+            if {$layer ne "M2" && ![string match VIA12* $layer]} continue
+            for {set bx [expr {$x1 / 2000}]} {$bx <= $x2 / 2000} {incr bx} {
+                for {set by [expr {$y1 / 2000}]} {$by <= $y2 / 2000} {incr by} {
+                    dict lappend index $bx,$by [list [$net getName] $x1 $y1 $x2 $y2]
+                }
+            }
+        }
+    }
+    return $index
+}
+
+# The clock shapes that cross a signal pin of each named cell (the pin's bounding box): {cell {shape ...}}.
+proc pins_under_clock {index names} {
+    set block [ord::get_db_block]
+    set hits {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        foreach term [$inst getITerms] {
+            if {[$term getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} continue
+            set box [$term getBBox]
+            set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+            for {set bx [expr {$x1 / 2000}]} {$bx <= $x2 / 2000} {incr bx} {
+                for {set by [expr {$y1 / 2000}]} {$by <= $y2 / 2000} {incr by} {
+                    if {![dict exists $index $bx,$by]} continue
+                    foreach shape [dict get $index $bx,$by] {
+                        lassign $shape net sx1 sy1 sx2 sy2
+                        if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+                            if {![dict exists $hits $name] || $shape ni [dict get $hits $name]} {
+                                dict lappend hits $name $shape
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $hits
+}
+
+proc clear_clock_wires {cells_before rounds} {
+    set block [ord::get_db_block]
+    set index [clock_m2_shapes]
+    set added {}
+    set resized {}
+    dict for {name change} [changed_cells $cells_before [cell_states]] {
+        if {$change eq "added"} { lappend added $name } elseif {$change eq "resized"} { lappend resized $name }
+    }
+    puts "eco_b0: [dict size [pins_under_clock $index $resized]] resized cells of A0 have a pin under a clock wire, and stay"
+    set blockages {}
+    set round 0
+    while 1 {
+        set hits [pins_under_clock $index $added]
+        puts "eco_b0: [dict size $hits] added cells with a pin under a clock wire after $round rounds"
+        if {![dict size $hits] || $round == $rounds} break
+        incr round
+        set moving {}
+        dict for {name shapes} $hits {
+            set inst [$block findInst $name]
+            set box [$inst getBBox]
+            set width [expr {[$box xMax] - [$box xMin]}]
+            foreach shape $shapes {
+                lassign $shape - sx1 - sx2 -
+                lappend blockages [odb::dbBlockage_create $block [expr {$sx1 - $width}] [$box yMin] \
+                    [expr {$sx2 + $width}] [$box yMax]]
+            }
+            lappend moving $inst
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {$inst in $moving || [$inst getPlacementStatus] ne "PLACED"} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        detailed_placement
+        release $locked
+    }
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+}
+
 # REPAIR BOUNDS
 # The resizer judges a net that it buffers on Steiner estimates, which run shorter than routed wires, so at a
 # 5% margin a twentieth of route-d's violations of 240 ps were left as they were. The ECO aims lower, and the
@@ -86,6 +180,7 @@ report_stage eco_b0_before
 report_slew eco_b0_before
 set setup_before [sta::worst_slack_scene slow max]
 lap eco_b0 "timing before the ECO"
+
 
 set cells_before [cell_states]
 set pins_before [net_pins]
@@ -149,6 +244,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 release $locked
+clear_clock_wires $cells_before 6
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_eco_b0.rpt
 lap eco_b0 "legalization and incremental global route"
