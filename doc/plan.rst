@@ -665,7 +665,10 @@ database:
   worst setup slack ended below A0's.
 - Every cell with a pin on a clock net keeps its master, and every cell of A0 keeps its place. A resized
   cell stays at its A0 origin, and a resize that does not fit there is undone. All cells of A0 are locked
-  while the new cells are legalized. Only the nets that the ECO created or whose cells it changed are routed,
+  while the new cells are legalized. An added cell with a signal pin under a clock net's M2 wire or V1 via is
+  placed again, away from that shape, since the router picks its access points from the cells alone and
+  keeps every clock wire, so an access via on such a track stays a short (NEW PINS UNDER CLOCK WIRES in
+  ``flow/eco_b0.tcl``). Only the nets that the ECO created or whose cells it changed are routed,
   and every other wire of A0 stays, the clock nets' among them (see Incremental route). The close stage then
   extracts the route, closes what it left by threshold swaps on data-path cells (see Closing swaps), and puts
   the fill back.
@@ -871,6 +874,8 @@ the branches, and each stamp writes its new hash to a file named for its shell. 
 B0's route in 3 h 7 min, and the recipe after it took 23 min in a second make (``runs/rebuild-c.rst``).
 The netlist of 3b1fb11 needs 0.10 held back on M4 and M6 in the global route (``runs/rebuild-d.rst``), and
 its detailed route then takes 1 h 48 min (route-o). rebuild-e, one ``make signoff`` of 6e01ac0 from an empty
-build folder, was still routing B0's ECO after 5 h 18 min, so a make from empty does not fit the 5 h now:
-besides that route, the post-route stage and B0's ECO were each cut short once by DRT-1231 and routed again in
-a process of their own (``runs/rebuild-e.rst``).
+build folder, reached A0's report in 3 h 9 min 37 s, its post-route stage cut short once by DRT-1231 and
+routed again in a process of its own (``runs/rebuild-e.rst``), and a ``make signoff`` of a71649c on its build
+folder ran B0's ECO, whose route needed no second process, and the recipe in 1 h 41 min 16 s
+(``runs/eco-b0-r.rst``). A make from empty of the current scripts is therefore estimated at about 4 h 51 min,
+inside the 5 h only while B0's route needs no second process; it has not been measured in one piece.

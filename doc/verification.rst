@@ -232,8 +232,9 @@ Verilator builds outside the repository.
 
 The figures below come from the function checks of 374c286 (``make function``, ``signoff run
 signoff/veery_pf.toml --only lock,design,bench,coverage,mutants``), whose RTL and testbench are those of main.
-No whole sign-off run has judged the mended RTL, since no layout holds it yet, so its gate-level simulation
-has not run.
+The gate-level simulation of the mended RTL comes from signoff-q, the whole sign-off runs of A0 (close-o) and
+B0 (eco-b0-r) in ``make signoff`` of a71649c (``runs/eco-b0-r.rst``), which also passed bench, coverage and
+mutants with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -258,9 +259,9 @@ has not run.
      - 20 of 20 caught (14 needed; 1 other proved equivalent)
      - function checks of 374c286
    * - gate-level simulation
-     - not run on the mended RTL; on the RTL before it, 11 of 11 runs pass on the synthesized and the
-       routed netlist, each from three random starts and an all-ones start
-     - signoff-b; again in signoff-o (22 of 22 items)
+     - 12 of 12 runs pass on the synthesized and the routed netlist of each level, each from three
+       random starts and an all-ones start (24 of 24 items at A0 and at B0)
+     - signoff-q
 
 Two equivalent mutants were replaced by the command's proofs. The previous mutant run, on the RTL before
 the queue's clock-gate enables were taken from registers, left four survivors. Two of them got better

@@ -134,3 +134,6 @@ markers at the last) before it was killed. With route-o's 1 h 48 min (0.10 held 
 ``runs/rebuild-d.rst``), a make from empty of the mended RTL no longer fits the plan's 5 h. The next steps are
 a placement or grid that clears the congested column at 0.15, and a make on this build folder (its stamps
 match every stage before B0's ECO) to finish B0 and judge both levels by ``make signoff``.
+
+B0's ECO was finished and both levels judged by a later ``make signoff`` on this build folder
+(``runs/eco-b0-r.rst``).

@@ -61,6 +61,7 @@ route-n      detailed route   +20.8     0           +6.7      0         0       
 route-o      detailed route   +20.8     0           +6.7      0         0       32,519 um2, 55.5%
 postroute-q  detailed route   -62.4     -65         -5.8      0         19      32,519 um2, 55.7%
 close-o      detailed route   +3.8      0           +3.4      0         19      32,519 um2, 55.7%
+eco-b0-r     detailed route   +4.7      0           +7.1      n/a       19      32,519 um2, 56.2%
 ===========  ===============  ========  ==========  ========  ========  ======  ======================
 
 route-b's DRC figure is the first detailed-route pass; the run had not converged when it was stopped.
@@ -153,5 +154,12 @@ route-o, postroute-q and close-o are rebuild-e, one ``make signoff`` of 6e01ac0 
 route-n's passes and markers, with route-n's global-route timing. postroute-q's timing is its extraction before
 repair (as for the other post-route rows) and its DRC figure the router's 19 markers after its second process's
 18 passes, none on a routed net. close-o's timing is the flow's extraction after its swaps. B0's ECO on it
-(eco-b0-q) was still routing when the session's landing window closed, and has no row; nor has postroute-p,
-the trial of 6e01ac0's post-route stage on route-n's database, which was stopped in its route.
+(eco-b0-q) stopped on one short between a new pin and a kept clock wire after its second route process, and
+has no row; nor has postroute-p, the trial of 6e01ac0's post-route stage on route-n's database, which was
+stopped in its route.
+
+eco-b0-r is B0 on close-o with a71649c, which places new cells away from kept clock wires, built by
+``make signoff`` of a71649c on rebuild-e's build folder, which also ran signoff-q on both levels
+(``runs/eco-b0-r.rst``). Its timing is signoff-q's at B0's 10 ps hold uncertainty, and its DRC figure the
+router's 19 markers after 30 passes, none on a routed net; the incremental global route gives no overflow
+figure.

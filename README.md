@@ -9,31 +9,35 @@ implemented in ASAP7 for 850 MHz (1.176 ns at SS, 0.63 V, 100 C) on a 4:1 die of
 
 ![routed layout of A0 (close-o)](runs/close-o.png)
 
+![routed layout of B0 (eco-b0-r)](runs/eco-b0-r.png)
+
 **Release 1.0 is commit 2d16241**, and it is the only release. It signed both levels off (close-h and
 eco-b0-h, signoff-i), on a build cache whose stamps matched every stage rather than one make from empty. Its
 levels carry two RTL defects that main has mended: they prefetch a wrong line at the ends of the 46-bit line
 space and a wrong degree when a minimum is set above its maximum (no data is lost and nothing hangs). It
 stays buildable from its commit.
 
-**Neither level of the mended RTL is signed off by `make signoff` yet.** The RTL of 3b1fb11 mends the two
-defects: the stride table's repeat and range checks use the exact difference of two 46-bit lines, so that a
-step across the top or bottom of the line space is neither a repeat nor learnt as a short stride, and the
-throttle clamps a stepped degree to the maximum and then to the minimum, so that the minimum wins when it is
-set above the maximum (bench run `+test=wrap_clamp`, which fails on the earlier RTL). The change is carried
-into both levels by a new run, not a functional ECO (the reasons are in `runs/rebuild-d.rst`), so no ECO
-script or patch became unneeded: `eco/b0_sdc.patch` and `flow/eco_b0.tcl` build B0. rebuild-e, one
-`make signoff` of 6e01ac0 from an empty build folder (`runs/rebuild-e.rst`), laid A0 out from synthesis to
-its closed database (route-o, postroute-q, close-o), which a whole `signoff run` outside make judged
-(signoff-p: SIGNOFF PASS, 29 checks passed, record and lock among them), and was still routing B0's ECO (eco-b0-q) in a process of its own after 5 h 18 min
-when the session's landing window closed, so the make did not end and judged neither level.
+**Both levels of the mended RTL are signed off by `make signoff` (signoff-q: SIGNOFF PASS at A0 and B0,
+own scripts pass), and are not yet a release.** The RTL of 3b1fb11 mends the two defects: the stride table's
+repeat and range checks use the exact difference of two 46-bit lines, so that a step across the top or
+bottom of the line space is neither a repeat nor learnt as a short stride, and the throttle clamps a stepped
+degree to the maximum and then to the minimum, so that the minimum wins when it is set above the maximum
+(bench run `+test=wrap_clamp`, which fails on the earlier RTL). The change is carried into both levels by a
+new run, not a functional ECO (the reasons are in `runs/rebuild-d.rst`), so no ECO script or patch became
+unneeded: `eco/b0_sdc.patch` and `flow/eco_b0.tcl` build B0. A0 (close-o) was laid out by rebuild-e, one
+`make signoff` of 6e01ac0 from an empty build folder that stopped in B0's ECO (`runs/rebuild-e.rst`); B0
+(eco-b0-r) and both sign-off runs come from a `make signoff` of a71649c on that build folder, whose stamps
+matched every A0 stage (`runs/eco-b0-r.rst`). No make from an empty build folder has yet run through both
+levels of this RTL.
 
 The flow routes a repaired database incrementally: the post-route stage and the B0 ECO route only the nets
 that they create or change and keep every other wire, the clock wires among them; while they route, new wires
 are kept at the clock tree's double spacing by obstructions on the tracks beside the clock wires, and B0's ECO
-also lays an obstruction one spacing wide along every macro edge (see Incremental route in the plan). A pass
+also lays an obstruction one spacing wide along every macro edge and first places each new cell away from
+any kept clock wire on M2 that would cross its pins (see Incremental route and B0 ECO in the plan). A pass
 that the router cuts short with DRT-1231 (a pin with no access point) ends the router's session: the named
-pins' nets lose their wires and a process of its own routes again (`flow/route_retry.tcl`), which both
-stages of rebuild-e needed once. The global route holds back 0.10 of M4's and M6's tracks (0.15 on M5 and M7),
+pins' nets lose their wires and a process of its own routes again (`flow/route_retry.tcl`), which A0's
+post-route stage of rebuild-e needed once. The global route holds back 0.10 of M4's and M6's tracks (0.15 on M5 and M7),
 which the current placement needs to clear one congested gcell column (`runs/rebuild-d.rst`).
 
 The layouts since release 1.0, none of them a release, are in `runs/table.rst` and their records.
@@ -46,38 +50,40 @@ margin), with its changed nets routed and closed by the same stage with its cloc
 
 ## Targets and results
 
-The table gives release 1.0's figures (close-h and eco-b0-h, RTL before 3b1fb11). Figures are from the run
-named, built by make with the scripts of the commit named, in `build/flow_g` (A0) and `build/flow_g_b0` (B0):
-route-g with 7ec4ffc, postroute-h, close-h and eco-b0-h with 5b068e9. signoff-i judged close-h's `final.odb`
-(A0) and eco-b0-h's (B0); its figures are recorded in `runs/signoff.csv` (2d16241), with report excerpts in
-`runs/signoff-i-excerpts.txt`. Figures that rest on the SRAMs' typical-only timing views (every timing figure,
-power) are estimates in that respect. The layouts since then are in `runs/table.rst`, with the figures of
-each in its record; those of the mended RTL (route-o, postroute-q, close-o and signoff-p's A0) are in
-`runs/rebuild-e.rst`.
+The table gives the figures of the mended RTL's levels on main, A0 (close-o) and B0 (eco-b0-r). Figures are
+from the run named, built by make with the scripts of the commit named, in `build/flow` (A0) and
+`build/flow_b0` (B0): route-o, postroute-q and close-o with 6e01ac0 (rebuild-e, `runs/rebuild-e.rst`),
+eco-b0-r with a71649c, whose build inputs for A0 equal 6e01ac0's (`runs/eco-b0-r.rst`). signoff-q, the two
+whole sign-off runs of that `make signoff` of a71649c, judged close-o's `final.odb` (A0) and eco-b0-r's (B0),
+with report excerpts in `runs/signoff-q-a0-excerpts.txt` and `runs/signoff-q-b0-excerpts.txt` and its figures
+recorded in `runs/signoff.csv` (by `signoff run --record` of each level on the same databases); the own
+scripts ran in the same make. Figures that rest on the SRAMs' typical-only timing views (every timing figure,
+power) are estimates in that respect. Release 1.0's figures are in `runs/signoff.csv` at 2d16241 and in
+`runs/signoff-i-excerpts.txt`; the other layouts since then are in `runs/table.rst`.
 
 | target | specification | A0 result | B0 result | run and commit |
 |---|---|---|---|---|
-| outline | 4:1 die, 34,400 to 34,900 um2 | die 371.520 x 92.880 um (4.000:1, 34,507 um2), core 367.200 x 88.560 um | same | signoff-i, 5b068e9 |
-| core clock, global route | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | -2.1 ps, TNS -11.7 ps, with a 20 ps margin asked | -- | route-g, 7ec4ffc |
-| core clock, routed and extracted | the same | +5.4 ps at SS, +143.8 ps at TT, +193.9 ps at FF (close-h); -35.5 ps before the close stage (postroute-h) | +8.7 ps at SS, +150.0 ps at TT, +199.3 ps at FF | signoff-i, 5b068e9 |
-| hold | 5 ps uncertainty (B0 10 ps), SS and FF | +1.9 ps at SS, +4.1 ps at TT, +1.2 ps at FF | +8.7 ps at SS, +5.7 ps at TT, +0.6 ps at FF | signoff-i, 5b068e9 |
-| data slew | 300 ps (B0 240 ps) | 0 pins over, worst 280.6 ps at SS | 0 pins over 240 ps, worst 232.0 ps at SS | signoff-i, 5b068e9 |
-| training and request throughput | 1 event and 2 requests a cycle | 1.000 and 2.000 | RTL unchanged | bench `test=workload`, d391d86; again in signoff-i |
-| trigger-hit latency | at most 9 cycles | 9 (8 before the compare stage) | RTL unchanged | bench `test=latency`, d391d86 |
-| cells | about 68,000 placed (first estimate 50,000; ceiling 100,000) | 64,629 synthesized, 68,416 routed | 69,582 | final reports of close-h and eco-b0-h, 5b068e9 |
-| macros | 16, 7,906 um2 | 16, 7,906 um2 | same | signoff-i, 5b068e9 |
-| utilization | 52% at the start | 51.7% at the floorplan (frozen netlist), 55.7% routed | 56.3% | route-g, 7ec4ffc; close-h and eco-b0-h, 5b068e9 |
-| register skew, port skew | 60 ps placed target; port 58.8 ps | 87.1 ps and 26.0 ps at SS | 87.4 ps and 25.8 ps (frozen tree) | signoff-i, 5b068e9 |
-| clock slew | 60 ps at TT at register pins (sign-off); 120 ps at every clock pin (own) | worst 41.3 ps at TT, 0 pins over; own check passes, worst 118.3 ps at SS (a read gate on `clkbuf_leaf_30_core_clk`) | worst 35.6 ps at TT; own check passes, worst 117.1 ps at SS | signoff-i and own checks, 5b068e9 |
-| hold buffers | under 10% of cell area (B0) | 1,919, 1.39% of cell area (own script) | 2,357 (438 from the ECO), 1.68% (own script) | close-h and eco-b0-h, 5b068e9, own scripts |
-| instances touched (B0) | at most 3% | -- | 1,191 of 73,657 (1.62%): 1,166 added, 25 resized (own script) | eco-b0-h, 5b068e9, own script |
-| global-route overflow and bands | 0, bands under 0.75 of nominal | 0, worst band 0.64 | -- | route-g, 7ec4ffc |
-| routing, DRC, LVS | clean | 0 router markers after 9 passes; routing, DRC deck and LVS pass (0 shorts, 0 opens) | 0 markers after 22 passes; routing, DRC deck and LVS pass | signoff-i, 5b068e9 |
-| line and branch coverage | 90% each | 99.77% and 98.82% | RTL unchanged | function run, d391d86; again in signoff-i |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor is equivalent), 20 of 20 | RTL unchanged | function run, d391d86 |
-| SLVT share | at most 35% | 1.2% (own script) | 1.2% (own script) | close-h and eco-b0-h, 5b068e9, own script |
-| power, static IR drop | estimate; 3% per rail | 85.19 mW at TT; 2.17% VDD, 1.96% VSS | 85.32 mW; 2.17% VDD, 1.96% VSS | signoff-i, 5b068e9 |
-| hand-off views | GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC | built (`make views_a0`), every model read back | built (`make views_b0`), every model read back | close-h and eco-b0-h, 5b068e9 |
+| outline | 4:1 die, 34,400 to 34,900 um2 | die 371.520 x 92.880 um (4.000:1, 34,507 um2), core 367.200 x 88.560 um | same | signoff-q, a71649c |
+| core clock, global route | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | +20.8 ps at SS, with a 20 ps margin asked; hold +17.2 ps at SS, +6.7 ps at FF | -- | rebuild-e's global-route stage, 6e01ac0 |
+| core clock, routed and extracted | the same | +3.8 ps at SS, +180.0 ps at TT, +236.0 ps at FF (close-o); -62.4 ps before the post-route repair (postroute-q) | +4.7 ps at SS, +176.4 ps at TT, +247.6 ps at FF | signoff-q, a71649c |
+| hold | 5 ps uncertainty (B0 10 ps), SS and FF | +5.4 ps at SS, +5.9 ps at TT, +2.8 ps at FF | +8.8 ps at SS, +9.2 ps at TT, +7.1 ps at FF | signoff-q, a71649c |
+| data slew | 300 ps (B0 240 ps) | 0 pins over, worst 249.5 ps at SS | 0 pins over 240 ps, worst 231.7 ps at SS | signoff-q, a71649c |
+| training and request throughput | 1 event and 2 requests a cycle | 1.000 and 2.000 | same RTL | bench `test=workload` in signoff-q, a71649c |
+| trigger-hit latency | at most 9 cycles | 9 (8 before the compare stage) | same RTL | bench `test=latency` in signoff-q, a71649c |
+| cells | about 68,000 placed (first estimate 50,000; ceiling 100,000) | 64,540 synthesized (64,524 in sign-off's own synthesis), 68,041 routed | 69,051 | rebuild-e's synthesis and close-o, 6e01ac0; eco-b0-r, a71649c |
+| macros | 16, 7,906 um2 | 16, 7,906 um2 | same | signoff-q, a71649c |
+| utilization | 52% at the start | 55.7% routed | 56.2% | close-o, 6e01ac0; eco-b0-r, a71649c |
+| register skew, port skew | 60 ps placed target; port 58.8 ps | 87.3 ps (own script) and 36.4 ps at SS | 87.7 ps and 36.9 ps (frozen tree) | signoff-q and own scripts, a71649c |
+| clock slew | 60 ps at TT at register pins (sign-off); 120 ps at every clock pin (own) | worst 49.1 ps at TT, 0 pins over; own check passes, worst 85.4 ps at SS (`macro_clock_0/Y`) | worst 49.1 ps at TT; own check passes, worst 85.4 ps at SS | signoff-q and own scripts, a71649c |
+| hold buffers | under 10% of cell area (B0) | 1,623, 1.18% of cell area (own script) | 2,002 (379 from the ECO), 1.43% (own script) | own scripts, a71649c |
+| instances touched (B0) | at most 3% | -- | 1,049 of 73,282 (1.43%): 1,010 added, 39 resized (own script) | eco-b0-r, a71649c, own script |
+| global-route overflow and bands | 0, bands under 0.75 of nominal | 0, worst band 0.62 | -- | rebuild-e's global-route stage, 6e01ac0 |
+| routing, DRC, LVS | clean | 0 router markers after 10 passes (route-o), 19 after the post-route stage's, none on a routed net (postroute-q); routing, DRC deck and LVS pass (0 shorts, 0 opens) | 19 router markers after 30 passes, none on a routed net; routing, DRC deck and LVS pass | route-o and postroute-q, 6e01ac0; eco-b0-r and signoff-q, a71649c |
+| line and branch coverage | 90% each | 99.77% and 98.82% | same RTL | signoff-q, a71649c |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor is equivalent), 20 of 20 | same RTL | signoff-q, a71649c |
+| SLVT share | at most 35% | 1.0% (own script) | 1.0% (own script) | own scripts, a71649c |
+| power, static IR drop | estimate; 3% per rail | 85.07 mW at TT; 2.17% VDD, 1.96% VSS | 85.19 mW; 2.17% VDD, 1.96% VSS | signoff-q, a71649c |
+| hand-off views | GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC | built (`make views_a0`), every model read back | built (`make views_b0`), every model read back | close-o and eco-b0-r, a71649c |
 
 ## What is closed and what is open
 
@@ -97,22 +103,25 @@ Closed:
   the global-route stage with calibrated estimates and margins (route-g, routed clean in 9 passes), and the
   close stage, which ends A0 and B0 with threshold swaps on the route's own extraction (its figures equal
   sign-off's to the tenth of a ps);
-- release 1.0 (close-h and eco-b0-h, signoff-i: SIGNOFF PASS at both levels, figures in `runs/signoff.csv`)
+- release 1.0 (close-h and eco-b0-h, signoff-i: SIGNOFF PASS at both levels, figures in `runs/signoff.csv` at 2d16241)
   and its hand-off views;
-- the mended RTL's A0 layout to its closed database (close-o, rebuild-e), judged by a whole sign-off run
-  outside make (signoff-p: SIGNOFF PASS, 29 checks passed, record and lock among them);
+- both levels of the mended RTL (close-o and eco-b0-r), signed off by `make signoff` of a71649c (signoff-q:
+  SIGNOFF PASS at A0 with 29 checks passed and at B0 with 30, own scripts passing at both), and their
+  hand-off views;
 - the incremental route of the post-route stage and the B0 ECO, with which B0 keeps every clock wire of A0
   (`scripts/compare_wires.py`), the obstructions that keep new wires at the clock rule's spacing while the
   rule is off and those along the macro edges in B0's ECO, one slew repair procedure with each level's data
-  slew limit read from its own SDC, and the router's DRT-1231 stops, after which a process of its own routes
-  again (`runs/postroute-i.rst`, `runs/postroute-j.rst`, `runs/eco-b0-o.rst`, `runs/rebuild-e.rst`).
+  slew limit read from its own SDC, the router's DRT-1231 stops, after which a process of its own routes
+  again, and B0's new cells placed away from kept clock wires that would cross their pins
+  (`runs/postroute-i.rst`, `runs/postroute-j.rst`, `runs/eco-b0-o.rst`, `runs/rebuild-e.rst`,
+  `runs/eco-b0-r.rst`).
 
 Open, and weaknesses that are known:
 
-- both levels of the mended RTL are to be signed off by `make signoff` (rebuild-e did not end; see above).
-  rebuild-e's build folder holds every stage up to B0's ECO, so a `make signoff` of the same scripts on it
-  would start at B0's ECO;
-- A0 passes with little room: on close-o setup at SS is +3.8 ps and hold +2.8 ps at worst (signoff-p). The close stage's targets are +3 ps of setup and +1 ps of hold;
+- the mended RTL's levels are not a release: no `make signoff` from an empty build folder has run through
+  both. rebuild-e's stages to A0's report took 3 h 9 min 37 s and the make that finished B0 1 h 41 min 16 s,
+  about 4 h 51 min together, just inside the plan's 5 h only if B0's route runs without a DRT-1231 stop;
+- A0 passes with little room: on close-o setup at SS is +3.8 ps and hold +2.8 ps at worst (signoff-q). The close stage's targets are +3 ps of setup and +1 ps of hold;
 - one leaf buffer (`clkbuf_leaf_30_core_clk`) carries the heads of all six bank-1 SRAM clock chains and two
   read gates over 65 x 30 um; the post-route stage makes it a BUFx24 for the far gate's clock slew. The SRAM
   chains still need a branch of their own, not yet written;
@@ -121,31 +130,37 @@ Open, and weaknesses that are known:
   rule's spacing on M3 to M7, but M2, which carries the pin stubs, has none (`scripts/clock_neighbours.py`
   measures the wire within the rule's spacing, and does not judge it). The router leaves markers between an
   obstruction's end and a clock wire, or between two kept clock wires, which no pass clears (19 on
-  postroute-q, none on a net that it routed);
+  postroute-q and 19 on eco-b0-r, none on a net that it routed);
 - the cause of the DRT-1231 stops is not found: on rebuild-e the router found no access point at two
-  scan-enable pins of flops that A0's repair did not touch, and at one register's data pin in B0's ECO.
+  scan-enable pins of flops that A0's repair did not touch, and at one register's data pin in B0's ECO
+  (eco-b0-q); eco-b0-r, with new cells moved away from clock wires, had no stop, but the pin of eco-b0-q's
+  stop is on a flop of A0 that the move does not look at, so it is not known whether the move removed it.
   Each stop costs a second process that routes every changed net again from its first pass (postroute-q:
-  29 min; B0's ECO, whose third pass was cut short: over 1 h 23 min and not ended);
+  29 min; eco-b0-q: 1 h 24 min);
+- B0's ECO moves an added cell whose signal pin's bounding box a clock net's M2 wire or V1 via crosses
+  (115 cells on eco-b0-r, in three rounds); a resized cell of A0 with such a pin stays (one on eco-b0-r),
+  and wires of other kept nets, which the router may rip up, are not looked at. The step has been run on
+  eco-b0-q's database and in eco-b0-r only;
 - the register skew targets of the plan (60 ps at SS, 40 ps at FF, on the placement estimate) are missed
-  once routed (87.1 ps at SS on release 1.0's close-h, signoff-i); close-o's were not read. The
+  once routed (87.3 ps at SS on close-o and 87.7 ps on eco-b0-r, own script on signoff-q's extraction). The
   tail is the pattern table's bank read registers behind the read gates' copies; a shallower subtree there
   needs a new tree and route of A0 (Clock tree, Results in the plan). Hold and setup are met at every corner;
 - the close stage's setup swaps keep hold at or above the lower of its floor and the worst hold before the
   swap, so when hold is already under its floor, a setup swap may take another endpoint down to that worst
   figure; the hold swaps that follow then see it;
-- B0 keeps A0's clock wires; on the RTL before 3b1fb11 its `core_clk` arrived at most 3.2 ps later at a
-  register pin than A0's (eco-b0-o against close-m, `runs/eco-b0-o.rst`); not yet measured on the mended RTL;
+- B0 keeps A0's clock wires, but its `core_clk` arrives up to 3.2 ps earlier at a register pin than A0's
+  (eco-b0-r against close-o, own script), from the loads that the ECO changes;
 - the global route holds back 0.10 of M4 and M6 (0.15 would leave 16 overflow in one gcell column on an M5
   strap's via stack where the bank-0 zone meets the central zone), and the detailed route then takes
-  1 h 48 min (route-o) against route-l's 66 min. With that route and the two DRT-1231 stops, rebuild-e's
-  `make signoff` from empty was still in B0's ECO after 5 h 18 min, so a make from empty does not fit the
-  plan's 5 h now. Relieving that congestion at placement or in the grid would take the route's time back
+  1 h 48 min (route-o) against route-l's 66 min, which leaves a make from empty at about 4 h 51 min (see
+  above). Relieving that congestion at placement or in the grid would take the route's time back
   (`runs/rebuild-d.rst`);
+- `make -n signoff` runs the recipe's sign-off runs for real, since the recipe calls `$(MAKE)`;
 - `make signoff` starts A0's sign-off run only once B0's ECO has routed (it then runs beside B0's close and
   sign-off run), so when B0's ECO stops, make judges neither level;
 - B0's ECO stops on any marker that its route leaves on a net that it routed; rounds for such a marker are
   not part of the flow (in the stage's own process the router keeps its first copy of the database,
-  `runs/rebuild-b.rst`). The macro-edge obstructions are laid in B0's ECO only; A0's post-route stage, whose
+  `runs/rebuild-b.rst`), and eco-b0-q stopped so on one short, whose cause the move above now removes. The macro-edge obstructions are laid in B0's ECO only; A0's post-route stage, whose
   route has never left such a marker, routes without them.
 
 The block is one flat level, so there is no hierarchy to time flat. The project's own scripts stand in where
