@@ -48,7 +48,7 @@ proc undo_misfits {cells_before} {
 # The route keeps every clock wire of A0 and rips no clock net up (CLOCK WIRES and INCREMENTAL DETAILED ROUTE
 # in flow/reroute.tcl), but the router chooses a pin's access points from the cells alone. An access via can
 # then land on the track of a kept clock wire that runs across a new cell, and the short stays (eco-b0-q in
-# runs/rebuild-e.rst). Each added cell with a signal pin under a clock net's M2 wire or V1 via is therefore
+# runs/eco-b0-r.rst). Each added cell with a signal pin under a clock net's M2 wire or V1 via is therefore
 # placed again, with placement blockages over its row's stretch under each such shape, for at most a few
 # rounds. Cells of A0 do not move: a resized cell with a pin under a clock wire is only counted.
 
@@ -114,7 +114,6 @@ proc clear_clock_wires {cells_before rounds} {
         puts "eco_b0: [dict size $hits] added cells with a pin under a clock wire after $round rounds"
         if {![dict size $hits] || $round == $rounds} break
         incr round
-        set moving {}
         dict for {name shapes} $hits {
             set inst [$block findInst $name]
             set box [$inst getBBox]
@@ -124,14 +123,8 @@ proc clear_clock_wires {cells_before rounds} {
                 lappend blockages [odb::dbBlockage_create $block [expr {$sx1 - $width}] [$box yMin] \
                     [expr {$sx2 + $width}] [$box yMax]]
             }
-            lappend moving $inst
         }
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {$inst in $moving || [$inst getPlacementStatus] ne "PLACED"} continue
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
+        set locked [lock_unchanged $hits]
         detailed_placement
         release $locked
     }
@@ -180,7 +173,6 @@ report_stage eco_b0_before
 report_slew eco_b0_before
 set setup_before [sta::worst_slack_scene slow max]
 lap eco_b0 "timing before the ECO"
-
 
 set cells_before [cell_states]
 set pins_before [net_pins]

@@ -129,3 +129,10 @@ Whether the moved cells also removed that DRT-1231 stop is not known: the stop's
 No make from an empty build folder has run through both levels of this RTL. rebuild-e took 3 h 9 min 37 s
 from its start to A0's report (with postroute-q's second process), and this make 1 h 41 min 16 s; together
 about 4 h 51 min, just inside the plan's 5 h, if B0's route again runs without a stop.
+
+After signoff-q, the commit that follows it changes ``flow/eco_b0.tcl`` without changing what it does: the
+step locks the other cells with ``lock_unchanged`` of ``flow/reroute.tcl`` instead of a loop of its own, and
+its comment names this record. On A0's final database with A0's 1,623 hold buffers taken as added cells, the
+step of a71649c and the new one moved the same 187 cells in the same 3 rounds to the same places (location
+and orientation of every hold buffer compared). The stage's stamp changes with the file, so a make on this
+build folder would run B0's ECO again.
