@@ -1799,6 +1799,47 @@ module veery_pf_tb;
     check_model_counters("patterns over an odd degree");
     configure(SPATIAL_DEGREE, reset_value(2));
 
+    // the next entry leaves the buffer with the line that the second picker takes from it
+    // Both channels stall while a 29-line pattern heads the buffer at the default degree of 16, so two more
+    // hits queue behind it. Each pair ends the same way: the first gives its only line (at a degree of
+    // one, its only line of the degree) and the second picker takes the lowest line of the second, which
+    // must then leave. At the default degree the second holds one line; at a degree of one it holds three
+    // to five, of which only the lowest is replayed. No pattern touches offset 0, so an emptied entry that
+    // stayed would be seen as a request for offset 0 of its region.
+    chosen.delete();
+    for (int i = 0; i < 6; i++) begin
+      key_t key;
+      do begin
+        key = new_key(i % 3 == 0 ? 30 : i < 3 ? 2 : 4 + $urandom_range(2));
+      end while (key.pattern[0]);
+      chosen.push_back(key);
+      train_region(chosen[i]);
+      idle_push(3);
+    end
+    fill(140);
+    drain(60);
+    sb_check("training for next-entry picks");
+    counter_read(CANDIDATES_DROPPED, prior);
+    ready_mode = 3;
+    for (int i = 0; i < 3; i++) trigger_key(chosen[i]);
+    wait_core(40);
+    ready_mode = 0;
+    drain(60);
+    sb_check("one-line pattern picked as the next entry");
+    ready_mode = 3;
+    trigger_key(chosen[3]);
+    wait_core(20);
+    configure(SPATIAL_DEGREE, 32'h0001_2001);
+    trigger_key(chosen[4]);
+    trigger_key(chosen[5]);
+    wait_core(40);
+    ready_mode = 0;
+    drain(60);
+    sb_check("next entry at the end of a degree of one");
+    check_model_counters("next-entry picks");
+    counter_expect(CANDIDATES_DROPPED, prior, "next-entry picks");
+    configure(SPATIAL_DEGREE, reset_value(2));
+
     // bursts of five and six trained victims overflow the allocation write buffer
     trained_table(60);
     counter_read(REGION_TRAINED, prior);
