@@ -116,8 +116,12 @@ Twelve runs make up the sign-off list. Each ends with ``BENCH PASS`` or prints `
        the same entries, whose replays must hold their own lines only. Bursts of 2, 3 and 4
        allocations in consecutive cycles, each evicting a trained region, with ``region_trained``
        against the reference. Four triggers in consecutive cycles under random ready, with odd replay
-       lengths. Bursts of 5 and 6 trained victims overflow the write buffer: ``region_untrainable`` = 3,
-       and the three discarded regions never train though they are hit later. Five more rounds of bursts
+       lengths. Next-entry picks: with both channels stalled behind a 29-line pattern, two pairs of hits
+       queue in the replay buffer, and in each pair the second picker takes the lowest line of the second
+       hit, which must then leave the buffer: a one-line pattern at the default degree of 16, and a three-
+       to five-line pattern at a degree of 1. No pattern of the section touches offset 0, and
+       ``candidates_dropped`` stays unchanged. Bursts of 5 and 6 trained victims overflow the write buffer:
+       ``region_untrainable`` = 3, and the three discarded regions never train though they are hit later. Five more rounds of bursts
        of five, from entries 0 to 4, put a discard on every entry.
      - Active-region table (plan); R1, R2, R9
    * - ``+test=pht``
@@ -230,11 +234,12 @@ after a steady interval holds 7 lines instead of 13. On a copy of the RTL with o
 the stride-degree part fails (``stride degree 6 after interval 1``: the degree was 2). These runs were our own
 Verilator builds outside the repository.
 
-The figures below come from the function checks of 374c286 (``make function``, ``signoff run
-signoff/veery_pf.toml --only lock,design,bench,coverage,mutants``), whose RTL and testbench are those of main.
-The gate-level simulation of the mended RTL comes from signoff-q, the whole sign-off runs of A0 (close-o) and
-B0 (eco-b0-r) in ``make signoff`` of a71649c (``runs/eco-b0-r.rst``), which also passed bench, coverage and
-mutants with the same figures.
+The figures below come from the function checks of 66bc7bb (``make function``, ``signoff run
+signoff/veery_pf.toml --only lock,design,bench,coverage,mutants``, 2 min 37 s), whose RTL and testbench are
+those of main. The gate-level simulation of the mended RTL comes from signoff-q, the whole sign-off runs of A0
+(close-o) and B0 (eco-b0-r) in ``make signoff`` of a71649c (``runs/eco-b0-r.rst``), which also passed bench,
+coverage and mutants with the same figures. That run had the testbench before the region run's next-entry
+section: the section has run on RTL only, and on neither level's netlists.
 
 .. list-table::
    :header-rows: 1
@@ -245,19 +250,19 @@ mutants with the same figures.
      - run
    * - bench
      - 12 of 12 runs pass (16 of 16 items)
-     - function checks of 374c286
+     - function checks of 66bc7bb
    * - line coverage
      - 99.77% (851 of 853)
-     - function checks of 374c286
+     - function checks of 66bc7bb
    * - branch coverage
      - 98.8% (252 of 255)
-     - function checks of 374c286
+     - function checks of 66bc7bb
    * - mutants, all modules
      - 29 of 30 caught (26 needed; 2 others proved equivalent)
-     - function checks of 374c286
+     - function checks of 66bc7bb
    * - mutants, control logic
      - 20 of 20 caught (14 needed; 1 other proved equivalent)
-     - function checks of 374c286
+     - function checks of 66bc7bb
    * - gate-level simulation
      - 12 of 12 runs pass on the synthesized and the routed netlist of each level, each from three
        random starts and an all-ones start (24 of 24 items at A0 and at B0)
@@ -305,6 +310,23 @@ all modules and 20 of 20 in control logic, where ``--only mutants`` on the testb
 reported 27 of 30 and 20 of 20. The same run passes 11 of 11 runs, covers 842 of 844 lines (99.76%) and 250
 of 253 branches (98.8%), and takes 2.0 s of simulation for all runs. Both mutants also fail the region run
 with ``+seed=2`` to ``+seed=4`` in our own build of the same mutated netlist.
+
+A one-line change outside the command's draw, the OR in ``entry_next_last`` of ``pattern_replay`` made an
+AND (``~has_two & (quota_q == 6'd1)``), keeps an entry in the replay buffer after the second picker has
+taken its only line, or its last line of the degree. The emptied entry then gives a request for offset 0 of
+its region, and the entry at the end of its degree goes on to replay lines past it. The region run's
+next-entry section catches it on the sign-off seed: its first pair gives the unexpected request
+``10c93916cd00`` (offset 0), and its second pair gives four lines past a degree of 1 (``121fb516cf63``
+first). With the degree term alone lost (``~has_two``), only the second pair fails; with the one-line term
+alone lost (``quota_q == 6'd1``), only the first pair fails. With ``+seed=2`` to ``+seed=11`` the mutant fails
+the region run on every seed, on seven of them first in the four triggers in consecutive cycles, whose
+random pattern lengths reach the one-line case on those seeds and not on the sign-off seed. A scratch copy of
+the mutated RTL that printed the replay buffer's next-entry picks (not kept), under the testbench before
+the next-entry section, showed the end-of-degree case in no run, and the one-line case only in the random
+traffic of the protocol run (four picks) and the reset-read run (two); both runs pass on the mutant, and we
+did not trace which of their checks the resulting requests meet. These
+runs were the sign-off command's bench check (``--only bench``) on scratch copies of the repository with
+the one line changed, and the binary it built, run with ``+test=region +seed=N``.
 
 Survivors that we cannot reach from the ports, with the reason:
 
