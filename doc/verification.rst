@@ -236,10 +236,10 @@ Verilator builds outside the repository.
 
 The figures below come from the function checks of 66bc7bb (``make function``, ``signoff run
 signoff/veery_pf.toml --only lock,design,bench,coverage,mutants``, 2 min 37 s), whose RTL and testbench are
-those of main. The gate-level simulation of the mended RTL comes from signoff-q, the whole sign-off runs of A0
-(close-o) and B0 (eco-b0-r) in ``make signoff`` of a71649c (``runs/eco-b0-r.rst``), which also passed bench,
-coverage and mutants with the same figures. That run had the testbench before the region run's next-entry
-section: the section has run on RTL only, and on neither level's netlists.
+those of main (``runs/function-a.rst``). The gate-level simulation of the mended RTL comes from signoff-q, the
+whole sign-off runs of A0 (close-o) and B0 (eco-b0-r) in ``make signoff`` of a71649c (``runs/eco-b0-r.rst``),
+which also passed bench, coverage and mutants with the same figures. That run had the testbench before the
+region run's next-entry section: the section has run on RTL only, and on neither level's netlists.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,7 @@ the next-entry section, showed the end-of-degree case in no run, and the one-lin
 traffic of the protocol run (four picks) and the reset-read run (two); both runs pass on the mutant, and we
 did not trace which of their checks the resulting requests meet. These
 runs were the sign-off command's bench check (``--only bench``) on scratch copies of the repository with
-the one line changed, and the binary it built, run with ``+test=region +seed=N``.
+the one line changed, and the binary it built, run with ``+test=region +seed=N`` (``runs/function-a.rst``).
 
 Survivors that we cannot reach from the ports, with the reason:
 

@@ -139,6 +139,9 @@ its recipe (``runs/rebuild-c.rst``). route-l and postroute-n repeat route-k's an
 markers; close-n's and eco-b0-p's DEFs are close-m's and eco-b0-o's byte for byte, so their rows are those of
 close-m and eco-b0-o, with signoff-o's timing, which equals signoff-n's.
 
+function-a (``runs/function-a.rst``) is the function checks of 66bc7bb and the scratch runs of the next-entry
+mutant; it judged the testbench, not a layout, so it has no row of its own.
+
 threads-a (``runs/threads-a.rst``) decided the thread counts of placement, the clock tree, hold repair and the
 global route: each stage's database at 14 threads is the same as at 4, so it has no row of its own.
 

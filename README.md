@@ -124,8 +124,8 @@ Open, and weaknesses that are known:
   `flow/eco_b0.tcl` has changed since a71649c in form only (885eaf6: the same placement on a compared
   database, `runs/eco-b0-r.rst`), so B0 on main is built by a71649c's ECO step and has not been rebuilt;
 - the testbench has changed since signoff-q: the region run's next-entry section (66bc7bb) has passed on the
-  RTL (function checks of 66bc7bb, with the same coverage and mutant figures) but has not run on either
-  level's netlists, which only a whole sign-off run simulates;
+  RTL (function checks of 66bc7bb, `runs/function-a.rst`, with the same coverage and mutant figures) but has
+  not run on either level's netlists, which only a whole sign-off run simulates;
 - A0 passes with little room: on close-o setup at SS is +3.8 ps and hold +2.8 ps at worst (signoff-q). The close stage's targets are +3 ps of setup and +1 ps of hold;
 - one leaf buffer (`clkbuf_leaf_30_core_clk`) carries the heads of all six bank-1 SRAM clock chains and two
   read gates over 65 x 30 um; the post-route stage makes it a BUFx24 for the far gate's clock slew. The SRAM
